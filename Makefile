@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan place cts grt route picture ir-estimate check-floorplan signoff-early \
+	correlation stage-margins check-final \
 	model-test cases bench mutants reset-x ci clean-flow FORCE
 
 BLOCK := becard_vtp
@@ -142,6 +143,21 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 	$(FLOW_ENV) $(OPENROAD) flow/$(BLOCK)/route.tcl > $(LOGS)/5_2_route.log 2>&1 \
 		|| { tail -30 $(LOGS)/5_2_route.log; exit 1; }
 	@grep "^worst slack\|^tns" $(BUILD)/reports/5_2_route.rpt
+
+# the project's own checks on the routed block and the sign-off run's files
+SIGNOFF_OUT := build/signoff/$(BLOCK)
+PARASITICS := $(SIGNOFF_OUT)/parasitics
+
+correlation:
+	$(FLOW_ENV) ROUTED_DB=$(BUILD)/6_final.odb SPEF_SLOW=$(PARASITICS)/ss_100C_1v60.spef \
+		SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json $(OPENROAD) scripts/correlation.tcl
+
+stage-margins:
+	BLOCK=$(BLOCK) OUT_DIR=$(BUILD) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json tclsh scripts/stage_margins.tcl
+
+check-final:
+	$(FLOW_ENV) FINAL_DB=$(BUILD)/6_final.odb SPEF_SLOW=$(PARASITICS)/ss_100C_1v60.spef \
+		SPEF_FAST=$(PARASITICS)/ff_n40C_1v95.spef $(OPENROAD) scripts/check_final.tcl
 
 picture: $(BUILD)/3_place.png
 

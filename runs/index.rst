@@ -88,3 +88,23 @@ ideal before the clock tree.
      - 132,277
      - 0.90
      - 05-placement-margin.rst
+   * - 06
+     - global route (stopped on overflow)
+     - +0.341 (clock tree)
+     - 0
+     - 0.10
+     - 15,010
+     - not routed
+     - 132,277
+     - 0.90
+     - 06-clock-tree-global-route.rst
+   * - 07
+     - global route (stopped on overflow)
+     - +0.570 (clock tree)
+     - 0
+     - 0.09
+     - 1,708
+     - not routed
+     - 132,277
+     - 0.90
+     - 07-routing-strip.rst

@@ -52,5 +52,6 @@ set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set supply_layer met5
 set route_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]

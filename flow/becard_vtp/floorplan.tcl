@@ -55,8 +55,8 @@ set macro_area [expr {8 * $macro_width * $macro_height}]
 # target utilisation, in a 1.6:1 outline. A macro row is four macros and
 # five channels packed together; the rest of the core width beside each
 # row is placeable. The row band is rounded out to whole rows, so the
-# placeable core is the core less two row bands, and the outline is found
-# by bisection. A core narrower than a macro row is widened to the row.
+# placeable core is the core less two row bands and the routing strip
+# above the top row, and the outline is found by bisection. A core narrower than a macro row is widened to the row.
 set site_width 0.46
 set row_height 2.72
 set die_margin_x [expr {23 * $site_width}]
@@ -69,11 +69,12 @@ set band_height [expr {$macro_height + $row_height}]
 set channel [expr {ceil($channel_min / $site_width - 1e-6) * $site_width}]
 set row_width [expr {4 * $macro_width + 5 * $channel}]
 set wanted [expr {$scan_area / $utilisation}]
+set top_strip 15.0
 proc placeable_for {die_width} {
-    global aspect die_margin_x die_margin_y band_height row_width
+    global aspect die_margin_x die_margin_y band_height row_width top_strip
     set width [expr {$die_width - 2 * $die_margin_x}]
     set height [expr {$die_width / $aspect - 2 * $die_margin_y}]
-    return [expr {$width * $height - 2 * $row_width * $band_height}]
+    return [expr {$width * ($height - $top_strip) - 2 * $row_width * $band_height}]
 }
 set low [expr {$row_width + 2 * $die_margin_x}]
 set high [expr {10 * $low}]
@@ -116,7 +117,6 @@ set row_right [expr {$row_left + $row_width}]
 # store row, top strip. The free height is split by the cell area of the
 # units in each band, so that both bands start at the same density.
 set intake_band_units {u_intake u_sched u_ring u_config u_status u_track_store u_core_reset u_ring_reset}
-set top_strip 15.0
 set intake 0.0
 dict for {unit area} $unit_area {
     if {$unit in $intake_band_units} { set intake [expr {$intake + $area}] }
@@ -124,10 +124,11 @@ dict for {unit area} $unit_area {
 set free_height [expr {$core_height - 2 * $band_height - $top_strip}]
 set intake_height [expr {$free_height * $intake / $cell_area}]
 
-# An SRAM's top edge is set 0.8 um above a multiple of 6.9 um, where its
-# top-edge pins were seen to route.
+# An SRAM's top edge is set on a multiple of 6.9 um, the global router's
+# cell. An edge 0.8 um above one took the vertical capacity of the cell
+# row over the macro, where the stream bits leave the track store.
 set sram_top_pitch 6.9
-set sram_top_offset 0.8
+set sram_top_offset 0.0
 proc macro_bottom {wanted_top} {
     global sram_top_pitch sram_top_offset macro_height
     set top [expr {round(($wanted_top - $sram_top_offset) / $sram_top_pitch) * $sram_top_pitch + $sram_top_offset}]
@@ -201,6 +202,15 @@ foreach {store bottom} [list u_track_store $track_bottom u_cand_store $cand_bott
         set left [um [$box xMax]]
     }
     odb::dbBlockage_create $block [dbu $left] [dbu $band_bottom] [dbu $row_right] [dbu $band_top]
+}
+
+# The strip above the candidate store row is reached only through the
+# channels and the row ends. Cells placed there pulled their nets across
+# the macro row, so the strip has no rows and carries only the routes to
+# the macros' top-edge pins.
+set strip_bottom [lindex $bands 1 1]
+foreach row [$block getRows] {
+    if {[um [[$row getBBox] yMin]] >= $strip_bottom - 0.001} { odb::dbRow_destroy $row }
 }
 
 # Soft blockages at the channel mouths keep cells back from the routes

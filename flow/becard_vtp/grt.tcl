@@ -63,10 +63,13 @@ foreach scene [sta::scenes] {
 }
 close $file
 report_wire_length -net * -global_route -file $report_dir/5_1_grt_wire_length.csv
-set file [open $report_dir/5_1_grt_net_cap.txt w]
+
+# The wires' capacitance alone is written, because the extracted SPEF that
+# it is compared with holds no pin capacitance.
+set file [open $report_dir/5_1_grt_wire_cap.txt w]
 set slow [sta::find_scene slow]
 foreach net [get_nets *] {
-    puts $file [format "%s %.5f" [get_full_name $net] [expr {[$net capacitance $slow max] * 1e12}]]
+    puts $file [format "%s %.6f" [get_full_name $net] [expr {[$net wire_capacitance $slow max] * 1e12}]]
 }
 close $file
 

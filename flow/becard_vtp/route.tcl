@@ -8,15 +8,13 @@ set ::clock_tree_built 1
 read_constraints route
 read_guides $out_dir/5_1_grt.guide
 
-# detailed route on met1 to met4
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-    -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+# detailed route on the layers that set_layers gives
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Diodes added here need one more pass of the router.
 check_antennas -report_file $report_dir/5_2_route_antennas.rpt
 if {[repair_antennas -iterations 5 -ratio_margin 30]} {
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
-        -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
     check_antennas -report_file $report_dir/5_2_route_antennas.rpt
 }
 

@@ -59,13 +59,15 @@ proc read_constraints {stage} {
     }
 
     # Scan and test controls stay free in the flow so that shift paths are
-    # timed and repaired together with the functional ones. They start at
-    # the core clock edge.
+    # timed and repaired together with the functional ones. Like every
+    # other port they count from the mean clock arrival, or hold repair
+    # would pad scan_en by the whole tree latency.
     unset_case_analysis [get_ports $free_ports]
-    set_input_delay 0.0 -clock $core_clock [get_ports $free_ports]
+    set_input_delay 0.0 {*}[at_mean_arrival $core_clock] [get_ports $free_ports]
 
     set margin [dict get $stage_setup_margin $stage]
-    set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] [all_clocks]
+    set ::setup_uncertainty_in_effect [expr {$setup_uncertainty + $margin}]
+    set_clock_uncertainty -setup $::setup_uncertainty_in_effect [all_clocks]
     puts "constraints: $flow_sdc, setup uncertainty [expr {$setup_uncertainty + $margin}] ns at $stage"
 }
 
@@ -86,7 +88,10 @@ proc save_stage {name} {
 proc timing_report {name} {
     global report_dir
     set path $report_dir/$name.rpt
-    report_worst_slack -max > $path
+    set file [open $path w]
+    puts $file "setup_uncertainty_ns $::setup_uncertainty_in_effect"
+    close $file
+    report_worst_slack -max >> $path
     report_wns -max >> $path
     report_tns -max >> $path
     report_worst_slack -min >> $path

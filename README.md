@@ -25,13 +25,14 @@ Layout figures are from run 05, the CI run of commit a43630e (runs/05-placement-
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), its review table (doc/design_review.rst) and the integration notes; the reference model and the twelve-run testbench, which passes on the RTL with the mutant and coverage checks, and the four-state reset simulation; the RTL of every unit at full size with `LANES` = 4; the flow through placement with scan chains stitched, with its kit set-up, constraints by mode, floorplan check and early sign-off, run by CI. Stage scripts for the clock tree and routing exist (flow/becard_vtp/cts.tcl, grt.tcl, route.tcl) but no run has been made through them on this netlist.
+Closed: the specification (doc/interface.rst, doc/plan.rst), its review table (doc/design_review.rst) and the integration notes; the reference model and the twelve-run testbench, which passes on the RTL with the mutant and coverage checks, and the four-state reset simulation; the RTL of every unit at full size with `LANES` = 4; the flow through placement with scan chains stitched, with its kit set-up, constraints by mode, floorplan check and early sign-off, run by CI. The clock tree has been built on this netlist (runs 06 and 07: +0.570 ns at 0.975 ns setup uncertainty, hold +0.09 ns after repair). Global routing has not yet finished without overflow (run 07: 1,708, over the track store row), so detailed routing, GDS and the sign-off run are still to come. The scripts for correlation, stage margins and the final outline and clock figures (scripts/correlation.tcl, stage_margins.tcl, check_final.tcl) exist and were tried on small and synthetic inputs only.
 
 Open:
 - synthesis is not byte-for-byte repeatable between runs of one commit, which moved placed slack by 0.054 ns (runs/04-ci-rehearsal.rst); the kinematics operand multiplexers are the worst paths (+0.116 ns at placement);
 - size: 132,277 cells against about 38,000 planned, and over the 114,000 logic cells that the sign-off size check allows (cause in runs/01-trial-placement.rst and runs/02-reciprocal-placement.rst). Three lanes would be smaller but give an event interval of 932 cycles, over the specification's 768, so `LANES` stays 4.
 - clock gates are inserted by synthesis (215 cells), not instantiated behind an RTL wrapper as the requirements ask, because the kit cell's latch fails the Verilator testbench (doc/plan.rst, Units);
-- clock tree, routing, GDS, hand-off views and the whole sign-off run, so none of the timing, power, IR-drop, DRC, LVS and correlation targets is measured yet;
+- global route overflow over the track store row (run 07: 1,708, down from 15,010 in run 06), then detailed routing, GDS, hand-off views and the whole sign-off run, so none of the timing, power, IR-drop, DRC, LVS and correlation targets is measured yet;
+- clock tree: insertion delay of `clk` up to 3.8 ns at the slow corner and 0.83 ns of arrival spread at the registers (run 06), against a budget of 2.0 ns and 0.25 ns that doc/plan.rst does not yet state;
 - gate-level simulation, equivalence, and the project's own scripts for scan shift, correlation and stage margins;
 - one control mutant (`u_record.grow_item` never reset) survives; doc/verification.rst gives what was found about it.
 
