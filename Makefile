@@ -1,9 +1,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place cts grt route picture ir-estimate check-floorplan signoff-early \
-	correlation stage-margins check-final \
-	model-test cases bench mutants reset-x ci clean-flow FORCE
+.PHONY: all kit synth floorplan place cts grt route eco final picture ir-estimate check-floorplan signoff-early \
+	gds views signoff correlation stage-margins check-final \
+	model-test cases bench mutants reset-x sram-select scan-shift ci clean-flow FORCE
 
 BLOCK := becard_vtp
 BUILD := build/$(BLOCK)
@@ -131,7 +131,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.hash
 
 # detailed route, hours at this size
 
-ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(BLOCK)/route.tcl $(OPENROAD_INPUTS)
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/$(BLOCK)/route.tcl flow/lib/extract.tcl $(OPENROAD_INPUTS)
 
 route: $(BUILD)/5_2_route.odb
 
@@ -144,9 +144,85 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 		|| { tail -30 $(LOGS)/5_2_route.log; exit 1; }
 	@grep "^worst slack\|^tns" $(BUILD)/reports/5_2_route.rpt
 
+# last timing repair on the extracted wires of the routed block
+
+ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(BLOCK)/eco.tcl flow/lib/extract.tcl $(OPENROAD_INPUTS)
+
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(ECO_INPUTS)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.hash
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) $(OPENROAD) flow/$(BLOCK)/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 \
+		|| { tail -30 $(LOGS)/5_3_eco.log; exit 1; }
+	@grep "^worst slack\|^tns" $(BUILD)/reports/5_3_eco.rpt
+
+# fill and final views
+
+FINAL_INPUTS := $(BUILD)/5_3_eco.odb flow/$(BLOCK)/final.tcl $(OPENROAD_INPUTS)
+
+final: $(BUILD)/6_final.odb
+
+$(BUILD)/final.hash: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(FINAL_INPUTS)
+
+$(BUILD)/6_final.odb: $(BUILD)/final.hash
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) $(OPENROAD) flow/$(BLOCK)/final.tcl > $(LOGS)/6_final.log 2>&1 \
+		|| { tail -30 $(LOGS)/6_final.log; exit 1; }
+
 # the project's own checks on the routed block and the sign-off run's files
 SIGNOFF_OUT := build/signoff/$(BLOCK)
 PARASITICS := $(SIGNOFF_OUT)/parasitics
+
+# GDS from the final database, with the kit's cell and SRAM layouts
+
+GDS_INPUTS := $(BUILD)/6_final.odb flow/lib/stream.sh flow/lib/stream.py $(KIT)/sram/$(SRAM).lef \
+	$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/gds.hash: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(GDS_INPUTS)
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.hash
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) bash flow/lib/stream.sh $(BUILD)/6_final.odb $@ > $(LOGS)/6_final_gds.log 2>&1 \
+		|| { tail -30 $(LOGS)/6_final_gds.log; exit 1; }
+
+# hand-off views: abstract, timing model per corner, netlists, SDC per mode,
+# SPEF per corner; the parasitics are the sign-off run's extraction
+VIEWS_SPEF := SPEF_SLOW=$(PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(PARASITICS)/ff_n40C_1v95.spef
+VIEWS_INPUTS := $(BUILD)/6_final.odb $(PARASITICS)/ss_100C_1v60.spef $(PARASITICS)/ff_n40C_1v95.spef \
+	flow/$(BLOCK)/views.sh flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_sdc.tcl flow/$(BLOCK)/views_lib.tcl \
+	constraints/$(BLOCK)_shift.sdc $(OPENROAD_INPUTS)
+
+views: $(BUILD)/views/done
+
+$(BUILD)/views.hash: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ $(VIEWS_INPUTS)
+
+$(BUILD)/views/done: $(BUILD)/views.hash
+	$(FLOW_ENV) $(VIEWS_SPEF) bash flow/$(BLOCK)/views.sh
+	touch $@
+
+# Whole sign-off from the committed files: the layout to GDS, the command,
+# then the project's own scripts, each of which runs whatever the others give.
+signoff: gds
+	status=0; \
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) sram-select || status=1; \
+	$(MAKE) correlation || status=1; \
+	$(MAKE) stage-margins || status=1; \
+	$(MAKE) check-final || status=1; \
+	exit $$status
 
 correlation:
 	$(FLOW_ENV) ROUTED_DB=$(BUILD)/6_final.odb SPEF_SLOW=$(PARASITICS)/ss_100C_1v60.spef \
@@ -198,7 +274,15 @@ mutants:
 reset-x:
 	bash scripts/reset_x.sh
 
-ci: kit model-test bench mutants reset-x place check-floorplan signoff-early
+# SRAM chip selects held inactive in test mode (Icarus)
+sram-select:
+	bash tests/sram_select/run.sh
+
+# scan shift through every chain of the final netlist
+scan-shift: $(BUILD)/6_final.odb
+	bash scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
+
+ci: kit model-test bench mutants reset-x sram-select place check-floorplan signoff-early
 
 clean-flow:
 	rm -rf $(BUILD)/*

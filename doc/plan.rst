@@ -387,21 +387,34 @@ Floorplan
 ---------
 
 Utilisation is the standard-cell area after scan insertion, without taps or
-fill, over the placeable core, which is the core less the macros and the hard
-placement blockages of the macro channels. The core is the macro area
-(8 x 479.78 x 397.5 um = 1.526 mm\ :sup:`2`) plus the channel area plus the
-cell area divided by 0.46, at 1.6:1, wider east-west. A macro row needs
-4 x 479.78 + 5 x 15 = 1,994 um, so a core narrower than that is widened to
-the rows and the utilisation shortfall is listed.
+fill, over the placeable core, which is the core less the macros, the hard
+placement blockages of the macro channels and the routing strip above the
+candidate-store row. The core holds the macro area
+(8 x 479.78 x 397.5 um = 1.526 mm\ :sup:`2`), the channels, the strip and the
+cell area divided by 0.46, at 1.6:1, wider east-west. A macro row is four
+macros, two end channels of 15.18 um and three inner channels of 44.62 um,
+2,087 um in all, so a core narrower than that is widened to the rows and the
+utilisation shortfall is listed.
 
-At the synthesis of run 02 the standard cells take 0.898 mm\ :sup:`2`, or
+The inner channels carry the side pins of two macros each, the nets that
+cross the macro row and, in the middle channel of the track-store row, the
+clock trunk. At 17 um they were full at global route, and the nets that found
+no room ran over the macros (run 08). An inner channel is at least 40 um, and
+is widened until the macro pitch is a whole number of global-route cells
+(6.9 um), so that every macro meets the routing-cell grid at the same phase.
+Each macro's top edge lies 0.8 um above a cell boundary and its west edge
+0.92 um below one, so that the met4 pins on its top edge and the met3 pins on
+its west edge fall mostly in a free routing cell. With the top edge on a
+boundary the top-edge pins fell in cells of zero capacity over the macro
+(runs 07 and 08).
+
+At the synthesis of run 09 the standard cells take 0.898 mm\ :sup:`2`, or
 0.996 mm\ :sup:`2` once every flop is counted as its scan version, so the
-placeable core is about 0.996 / 0.46 = 2.16 mm\ :sup:`2`. With the macros
-(1.526 mm\ :sup:`2`) and the channel blockages (ten channels of 15.18 x
-397.5 um), at 1.6:1, the core is 2,460.5 x 1,528.6 um and the die 2,481.7 x
-1,550.4 um (run 03). A row of macros with its channels is 1,994 um, so the
-remaining 466 um of each row is placeable, 312 um at the west end and 153 um
-at the east end, beside the units that feed and drain the stores there.
+placeable core is about 0.996 / 0.46 = 2.16 mm\ :sup:`2`. With the macros,
+the channel blockages and the strip, at 1.6:1, the die is 2,516.7 x
+1,572.2 um (run 09). The remaining 412 um of each row is placeable, 270 um at
+the west end and 142 um at the east end, beside the units that feed and
+drain the stores there.
 
 The data flow runs west to east in four bands, from the south edge up: the
 intake band (input pins on the west edge, intake at the west end, scheduler
@@ -409,10 +422,11 @@ and control in the middle), the track-store row (port 0 at the bottom facing
 the intake band, port 1 output at the top facing the lanes), the lane band
 (stream capture under each macro, lanes west to east, ranking unit in the
 middle, kinematics and formatter at the east end with the output pins), and
-the candidate-store row with a strip above it for the tie-offs on the macros'
-top edge. Every row has a channel of at least 15 um at both ends and between
-macros, under a hard placement blockage, so that the side pins of the end
-macros are reachable.
+the candidate-store row with a strip of at least 15 um above it. The strip
+has no rows and carries only the routes to the macros' top-edge pins,
+because cells placed there pulled their nets across the macro row (run 06).
+Every channel is under a hard placement blockage, and soft blockages keep
+cells 10 um back from the channel mouths.
 
 The SRAM Liberty view limits the slew on the address, mask and chip-select
 pins to 0.04 ns, its table's last point. No cell meets that at the slow
@@ -450,6 +464,15 @@ is typical only. A full adder takes about 1.2 ns at the slow corner, so a
 with a short compare. A macro read leaves about 5 ns after the falling edge
 for the wire to its capture register. The whole IR-drop budget (3% per rail,
 6 mW per SRAM) belongs to this one level.
+
+The clock tree is budgeted from the stage margins. Placement keeps 1.0 ns
+for the tree that is not yet built and the clock-tree stage 0.6 ns, so the
+tree may cost a path 0.4 ns. A path loses the arrival spread between its
+registers, and the 5% OCV derate on both branches below their common point,
+about 0.1 x (insertion delay - 0.6 ns) if the trunk down to 0.6 ns is shared.
+The tree of ``clk`` is therefore held to an arrival spread of 0.25 ns at the
+registers and an insertion delay of 2.0 ns at ss (0.25 + 0.14 = 0.39 ns).
+scripts/check_final.tcl measures both on the final database.
 
 Verification
 ------------

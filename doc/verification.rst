@@ -92,11 +92,18 @@ here with what was found about each. None was removed by changing the design.
    * - Mutant
      - Finding
    * - ``u_record.grow_item`` never reset (default draw)
-     - The register is reloaded from the stream's kind, which is reset, on
-       every edge, and the record it selects is rewritten before every store
-       write. A case with a core reset on every cycle from *E* + 480 to
-       *E* + 800 (320 resets, each followed by a checked event) did not
-       catch it. No output is expected to change, but this was not proved.
+     - The mutant differs from the design only between a core reset's
+       assertion and the next ``clk`` edge, since ``bus_kind``, from which
+       the register is reloaded, is reset. Its one effect is an extra update
+       of ``record`` at that edge. ``record`` reaches the outputs only through
+       candidate-store writes, whose enable and the scheduler are cleared by
+       the same reset. Bits 39:0 are rewritten on every edge, and every later
+       write of bits 127:40 follows a pair or growth edge that rewrites them
+       all. A case with a core reset on every cycle of both growth
+       regeneration windows of 102 events, each followed by a checked event,
+       passed on the mutant; a monitor counted 13 resets with ``grow_item``
+       high, 13 stale records rewritten and no stale record written. The
+       argument is by inspection and simulation, not a proof.
    * - A growth-anchor read one cycle later (seed 2)
      - Moves the read within the same pass; only internal timing changes.
        Not proved.

@@ -111,7 +111,7 @@ set macro_width 0.0
 foreach inst [$floorplan_block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} { set macro_width [um [[$inst getMaster] getWidth]] }
 }
-set row_width [expr {4 * $macro_width + 5 * $channel_min}]
+set row_width [expr {4 * $macro_width + 2 * $channel_min + 3 * $inner_channel_min}]
 set widened [expr {[um [$core dx]] < $row_width + 1.0}]
 set target [expr {100.0 * $utilisation}]
 set detail [format "%.1f%% of the placeable core at the floorplan, target %.0f%%" $floorplan_util $target]

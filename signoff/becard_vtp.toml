@@ -39,3 +39,33 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 6.25]
+
+# clock-domain crossings, as the plan's crossing table gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_ready_reg", "u_config.update_ack_reg", "u_ring.capture_req_reg", "u_ring.update_req_reg", "u_status.capture_ack_reg"]
+reason = "handshake requests and acknowledges between clk and ring_clk, and the core's ready level, each a level held until the other side answers, into a two-stage vtp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring[*]_reg"]
+to = ["u_config.hold[*]_reg"]
+reason = "ring bits loaded into the core's holding register only while the synchronised update request is high; the ring holds them while busy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.counter_snapshot[*]_reg"]
+to = ["u_ring.capture_hold[*]_reg"]
+reason = "counter snapshot loaded on the ring side only while the synchronised capture acknowledge is high; the snapshot holds until the request falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_reg", "u_core_reset_sync.stage2_reg"]
+reason = "core reset, asserted asynchronously and released through its own two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1_reg", "u_ring_reset_sync.stage2_reg"]
+reason = "ring reset, asserted asynchronously and released through its own two-stage reset synchroniser"

@@ -33,6 +33,7 @@ set stage_setup_margin {place 1.0 cts 0.6 route 0.0}
 set utilisation 0.46
 set aspect 1.6
 set channel_min 15.0
+set inner_channel_min 40.0
 set west_end_units {u_intake}
 set east_end_units {u_kinematics u_formatter}
 

@@ -64,10 +64,22 @@ set die_margin_y [expr {4 * $row_height}]
 set band_height [expr {$macro_height + $row_height}]
 
 # Channels are whole sites, so that the macro edges and the row ends stay
-# on the site grid. Each channel holds the 13 side pins that face it and
-# about 32 met2 and 16 met4 tracks.
-set channel [expr {ceil($channel_min / $site_width - 1e-6) * $site_width}]
-set row_width [expr {4 * $macro_width + 5 * $channel}]
+# on the site grid. An end channel holds the 13 side pins that face it and
+# borrows tracks from the row end beside it. An inner channel holds the
+# side pins of two macros, the nets that cross the macro row and, in the
+# middle, the clock trunk, which filled the 17 um channels of the first
+# layout (global route probe on run 08's tree). The inner channels are
+# then widened until the macro pitch is a whole number of global-route
+# cells (6.9 um, 15 sites), so that every macro meets the routing-cell grid
+# at the same phase.
+set gcell_sites 15
+set macro_sites [expr {round($macro_width / $site_width)}]
+set end_channel_sites [expr {int(ceil($channel_min / $site_width - 1e-6))}]
+set inner_channel_sites [expr {int(ceil($inner_channel_min / $site_width - 1e-6))}]
+while {($macro_sites + $inner_channel_sites) % $gcell_sites != 0} { incr inner_channel_sites }
+set end_channel [expr {$end_channel_sites * $site_width}]
+set inner_channel [expr {$inner_channel_sites * $site_width}]
+set row_width [expr {4 * $macro_width + 2 * $end_channel + 3 * $inner_channel}]
 set wanted [expr {$scan_area / $utilisation}]
 set top_strip 15.0
 proc placeable_for {die_width} {
@@ -108,7 +120,12 @@ dict for {unit area} $unit_area {
     if {$unit in $east_end_units} { set east_area [expr {$east_area + $area}] }
 }
 set surplus [expr {$core_width - $row_width}]
-set west_end [expr {round($surplus * $west_area / ($west_area + $east_area) / $site_width) * $site_width}]
+set west_sites [expr {round($surplus * $west_area / ($west_area + $east_area) / $site_width)}]
+# The first macro's west edge is put two sites short of a global-route cell
+# edge, so that its west-edge pins lie mostly in the free cell beside it.
+set core_left_sites [expr {round($core_left / $site_width)}]
+while {($core_left_sites + $west_sites + $end_channel_sites + 2) % $gcell_sites != 0} { incr west_sites -1 }
+set west_end [expr {$west_sites * $site_width}]
 set east_end [expr {$core_width - $row_width - $west_end}]
 set row_left [expr {$core_left + $west_end}]
 set row_right [expr {$row_left + $row_width}]
@@ -124,11 +141,13 @@ dict for {unit area} $unit_area {
 set free_height [expr {$core_height - 2 * $band_height - $top_strip}]
 set intake_height [expr {$free_height * $intake / $cell_area}]
 
-# An SRAM's top edge is set on a multiple of 6.9 um, the global router's
-# cell. An edge 0.8 um above one took the vertical capacity of the cell
-# row over the macro, where the stream bits leave the track store.
+# An SRAM's top edge is set 0.8 um above a multiple of 6.9 um, the global
+# router's cell, so that the met4 pins on its top edge lie mostly in the
+# free cell above it. With the edge on a cell boundary (run 07), those
+# pins fell in cells of zero capacity over the macro, and global route
+# overflowed there, where the stream bits leave the track store.
 set sram_top_pitch 6.9
-set sram_top_offset 0.0
+set sram_top_offset 0.8
 proc macro_bottom {wanted_top} {
     global sram_top_pitch sram_top_offset macro_height
     set top [expr {round(($wanted_top - $sram_top_offset) / $sram_top_pitch) * $sram_top_pitch + $sram_top_offset}]
@@ -159,7 +178,7 @@ set bands {}
 foreach {store bottom} [list u_track_store $track_bottom u_cand_store $cand_bottom] {
     foreach slice {0 1 2 3} {
         set inst [dict get $srams $store $slice]
-        set left [expr {$row_left + $channel + $slice * ($macro_width + $channel)}]
+        set left [expr {$row_left + $end_channel + $slice * ($macro_width + $inner_channel)}]
         set left [expr {round($left / 0.005) * 0.005}]
         set bottom [expr {round($bottom / 0.005) * 0.005}]
         place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation R0 -exact
@@ -241,7 +260,7 @@ set lane_bottom [lindex $bands 0 1]
 set lane_top [lindex $bands 1 0]
 set intake_top [lindex $bands 0 0]
 set middle_left [um [[[dict get $srams u_track_store 1] getBBox] xMax]]
-set middle [expr {$middle_left + $channel / 2.0}]
+set middle [expr {$middle_left + $inner_channel / 2.0}]
 set pitch_m2 0.46
 place_pin -pin_name clk -layer met2 -location [list [expr {round($middle / $pitch_m2) * $pitch_m2 + 0.23}] 0] -pin_size {0.28 2.0} -force_to_die_boundary
 place_pin -pin_name rst_n -layer met2 -location [list [expr {round($middle / $pitch_m2) * $pitch_m2 + 0.23 + 4 * $pitch_m2}] 0] -pin_size {0.28 2.0} -force_to_die_boundary
@@ -271,7 +290,7 @@ set target_util [expr {$scan_area / $placeable}]
 set lines {}
 lappend lines [format "die_um %.2f x %.2f" $die_width $die_height]
 lappend lines [format "core_um %.2f x %.2f" $core_width $core_height]
-lappend lines [format "channel_um %.2f" $channel]
+lappend lines [format "channel_um %.2f end, %.2f inner" $end_channel $inner_channel]
 lappend lines [format "row_ends_um %.2f west, %.2f east" $west_end $east_end]
 lappend lines [format "macro_area_um2 %.1f" $macro_area]
 lappend lines [format "cell_area_um2 %.1f" $cell_area]

@@ -16,10 +16,11 @@ foreach {layer adjustment} $route_adjustments {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # The router stops on overflow. The database is saved first, so that the
-# congestion can be looked at.
+# congestion can be looked at. Overflow iterations are capped, since run 07
+# spent four hours in them without clearing its overflow.
 proc route_globally {name args} {
     global report_dir out_dir
-    if {[catch {global_route -congestion_report_file $report_dir/${name}_congestion.rpt {*}$args} message]} {
+    if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report_dir/${name}_congestion.rpt {*}$args} message]} {
         write_db $out_dir/5_1_grt_failed.odb
         error "$name: $message\nsee $report_dir/${name}_congestion.rpt"
     }

@@ -1,4 +1,5 @@
 source flow/lib/setup.tcl
+source flow/lib/extract.tcl
 
 read_timing_views
 read_db $out_dir/5_1_grt.odb
@@ -23,14 +24,4 @@ check_supplies
 save_stage 5_2_route
 write_def $out_dir/5_2_route.def
 
-# extraction at each corner's rules, after the database is written
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-foreach {corner suffix} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules.$suffix.calibre -lef_res
-    write_spef $out_dir/5_2_route_$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/5_2_route_$corner.spef
-}
-timing_report 5_2_route
+extract_and_time 5_2_route

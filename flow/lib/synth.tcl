@@ -28,6 +28,12 @@ hierarchy -check -top $design
 chformal -remove
 delete {t:$print}
 
+# Register arrays are mapped to flops word by word before synthesis, which
+# would otherwise widen them first and name a word's flops after another
+# word (list_s2_q[1][0] for word 16), so that the netlist's register names
+# no longer match the RTL's.
+memory_map
+
 # Units stay whole until they are mapped. Flat synthesis would merge the
 # lanes' equal input registers into one set that drives the whole die.
 select -set units $design/c:* %M
