@@ -108,3 +108,23 @@ ideal before the clock tree.
      - 132,277
      - 0.90
      - 07-routing-strip.rst
+   * - 08
+     - global-route probe (3 iterations)
+     - +0.763 (clock tree)
+     - 0
+     - 0.10
+     - 4,164
+     - not routed
+     - 132,680
+     - 0.89
+     - 08-macro-channels.rst
+   * - 09
+     - global route (stopped in repair)
+     - -15.474 (global route)
+     - -1,170.4
+     - 0.10 (clock tree)
+     - 302
+     - not routed
+     - 132,680
+     - 0.89
+     - 09-lane-spill.rst

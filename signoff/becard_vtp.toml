@@ -1,6 +1,10 @@
 include = "signoff/becard_vtp.limits.toml"
 design = "design.json"
 
+# about 135,000 cells and eight macros: the tools get three times their
+# usual time
+patience = 3
+
 [files]
 synth = "build/becard_vtp/1_synth.v"
 odb = "build/becard_vtp/6_final.odb"

@@ -76,7 +76,7 @@ if {$setup_before < 0.0 || $hold_before < 0.02} {
     global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
     detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    if {[repair_antennas -iterations 5 -ratio_margin 30]} {
+    if {[repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion]} {
         detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
     }
     check_antennas -report_file $report_dir/5_3_eco_antennas.rpt

@@ -131,15 +131,22 @@ set row_left [expr {$core_left + $west_end}]
 set row_right [expr {$row_left + $row_width}]
 
 # Bands from the south: intake band, track store row, lane band, candidate
-# store row, top strip. The free height is split by the cell area of the
-# units in each band, so that both bands start at the same density.
-set intake_band_units {u_intake u_sched u_ring u_config u_status u_track_store u_core_reset u_ring_reset}
+# store row, top strip. The intake side is the intake band and the row ends
+# of the track store row, the lane side the lane band and the row ends of
+# the candidate store row. The placeable area is split between them by the
+# cell area of their units, so that both start at the same density. In run
+# 09 the row ends were left out of the split, the lane side was 28% denser
+# than the intake side, and the placer pushed 5,300 lane cells through the
+# track store row into the intake band.
+set intake_band_units {u_intake u_sched u_ring u_config u_status u_core_reset_sync u_ring_reset_sync}
 set intake 0.0
 dict for {unit area} $unit_area {
     if {$unit in $intake_band_units} { set intake [expr {$intake + $area}] }
 }
 set free_height [expr {$core_height - 2 * $band_height - $top_strip}]
-set intake_height [expr {$free_height * $intake / $cell_area}]
+set row_end_area [expr {($west_end + $east_end) * $band_height}]
+set side_area [expr {$core_width * $free_height + 2 * $row_end_area}]
+set intake_height [expr {($side_area * $intake / $cell_area - $row_end_area) / $core_width}]
 
 # An SRAM's top edge is set 0.8 um above a multiple of 6.9 um, the global
 # router's cell, so that the met4 pins on its top edge lie mostly in the

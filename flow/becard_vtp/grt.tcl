@@ -15,38 +15,83 @@ foreach {layer adjustment} $route_adjustments {
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# The router stops on overflow. The database is saved first, so that the
-# congestion can be looked at. Overflow iterations are capped, since run 07
-# spent four hours in them without clearing its overflow.
-proc route_globally {name args} {
-    global report_dir out_dir
-    if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report_dir/${name}_congestion.rpt {*}$args} message]} {
-        write_db $out_dir/5_1_grt_failed.odb
-        error "$name: $message\nsee $report_dir/${name}_congestion.rpt"
+# The tree's non-default rules are taken off. With them, the router drops
+# one net's rule each time its overflow iterations end, and starts them
+# again, which took hours in runs 07 and 08.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
     }
+}
+puts "grt: non-default rule taken off $ndr_nets nets"
+
+# The SRAMs' top-edge pins lie in routing cells that the macro enters by
+# 0.8 um, and the router gives such a cell no vertical capacity, so every
+# used top-edge pin counts as overflow though its met4 pin leaves the macro
+# straight upwards. Congestion is therefore allowed here, the overflow is
+# reported by place, and detailed routing judges it. Overflow iterations
+# are capped, since run 07 spent four hours in them.
+proc route_globally {name args} {
+    global report_dir
+    file delete -force $report_dir/${name}_congestion.rpt
+    global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $report_dir/${name}_congestion.rpt {*}$args
+    overflow_summary $report_dir/${name}_congestion.rpt $report_dir/${name}_overflow.txt
+}
+
+# overflow by routing cell, split into the cells at the SRAMs' top edges
+# and all others
+proc overflow_summary {congestion summary} {
+    global sram_master
+    set edges {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set box [$inst getBBox]
+        lappend edges [list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+    set at_edges 0
+    set elsewhere 0
+    if {[file exists $congestion]} {
+        set file [open $congestion]
+        set text [read $file]
+        close $file
+        set pattern {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)}
+        foreach {all overflow x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+            set edge 0
+            foreach box $edges {
+                lassign $box left right top
+                if {$x1 > $left && $x0 < $right && $y0 < $top && $y1 > $top} { set edge 1 }
+            }
+            if {$edge} { incr at_edges $overflow } else { incr elsewhere $overflow }
+        }
+        if {[regexp -all {violation type:} $text] != [llength [regexp -all -inline $pattern $text]] / 6} {
+            error "$congestion: unparsed congestion entries"
+        }
+    }
+    set file [open $summary w]
+    puts $file "overflow_sram_top_edge $at_edges"
+    puts $file "overflow_elsewhere $elsewhere"
+    close $file
+    puts "grt: overflow $at_edges at the SRAM top edges, $elsewhere elsewhere"
 }
 
 route_globally 5_1_grt -verbose
 estimate_parasitics -global_routing
 timing_report 5_1_grt_routed
 
-# repair on global route parasitics
-repair_design
-global_route -start_incremental
-detailed_placement
-route_globally 5_1_grt_design -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin -verbose
-set_dont_use $hold_delay_cells
-global_route -start_incremental
-detailed_placement
-route_globally 5_1_grt_timing -end_incremental
+# Timing is not repaired here but on the extracted wires of the routed
+# block (eco.tcl). In run 10 the global routes gave short nets about three
+# times the wire capacitance of the placement's Steiner estimate (0.091 pF
+# for 0.028 on an 11-load net of the kinematics unit), and setup read
+# -4.99 ns where the clock-tree stage had +0.59 ns; a repair to that
+# estimate would size up thousands of paths that the extraction may not
+# need.
 
 # The SRAM copy of the LEF gives its inputs an antenna gate area, so the
-# nets into the macros are repaired too.
-repair_antennas -iterations 5 -ratio_margin 30
+# nets into the macros are repaired too. The repair's own rerouting stops
+# on the overflow at the SRAM top edges unless congestion is allowed.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement
 check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
 

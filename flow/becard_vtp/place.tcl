@@ -25,7 +25,10 @@ scan_enable_tree $scan_enable_fanout $scan_enable_buffer 0
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # global placement
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# With a site of padding on each side the cells fill 64% of the placeable
+# area. At a target density of 0.60 (run 09) the placer could not hold
+# them, and spilled lane cells through the macro rows.
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
 # scan chains and the scan_en tree by location
 scan_stitch_chains $scan_chains $sync_first_stage $report_dir/scan_chains.txt

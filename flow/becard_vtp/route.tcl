@@ -14,7 +14,7 @@ detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -ve
 
 # Diodes added here need one more pass of the router.
 check_antennas -report_file $report_dir/5_2_route_antennas.rpt
-if {[repair_antennas -iterations 5 -ratio_margin 30]} {
+if {[repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion]} {
     detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
     check_antennas -report_file $report_dir/5_2_route_antennas.rpt
 }
