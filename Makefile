@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all kit synth floorplan place cts grt route eco final picture ir-estimate check-floorplan signoff-early \
+.PHONY: all kit synth floorplan place cts grt route eco final picture final-picture ir-estimate check-floorplan signoff-early \
 	gds views signoff correlation stage-margins check-final \
 	model-test cases bench mutants reset-x sram-select scan-shift ci clean-flow FORCE
 
@@ -239,6 +239,11 @@ picture: $(BUILD)/3_place.png
 
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/lib/picture.py
 	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/3_place.def $@ $(KIT)/sram/$(SRAM).lef
+
+final-picture: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/lib/picture.py
+	$(PYTHON_EXE) flow/lib/picture.py $(BUILD)/6_final.def $@ $(KIT)/sram/$(SRAM).lef
 
 # static drop at placement, each met5 strap fed at both ends
 ir-estimate: $(BUILD)/3_place.odb

@@ -411,8 +411,8 @@ boundary the top-edge pins fell in cells of zero capacity over the macro
 At the synthesis of run 09 the standard cells take 0.898 mm\ :sup:`2`, or
 0.996 mm\ :sup:`2` once every flop is counted as its scan version, so the
 placeable core is about 0.996 / 0.46 = 2.16 mm\ :sup:`2`. With the macros,
-the channel blockages and the strip, at 1.6:1, the die is 2,516.7 x
-1,572.2 um (run 09). The remaining 412 um of each row is placeable, 270 um at
+the channel blockages and the strip, at 1.6:1, the die is 2,514.82 x
+1,572.16 um (runs 09 and 10). The remaining 412 um of each row is placeable, 270 um at
 the west end and 142 um at the east end, beside the units that feed and
 drain the stores there.
 

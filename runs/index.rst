@@ -128,3 +128,23 @@ ideal before the clock tree.
      - 132,680
      - 0.89
      - 09-lane-spill.rst
+   * - 10
+     - detailed route (cut off)
+     - -6.574 (global route)
+     - not recorded
+     - -0.548 (global route)
+     - 232
+     - not finished
+     - 132,680
+     - 0.89
+     - 10-band-split.rst
+   * - 11
+     - GDS, whole sign-off run
+     - -3.298 (extracted)
+     - -186.7
+     - -0.19
+     - 290
+     - 86
+     - 132,680
+     - 0.89
+     - 11-first-route.rst

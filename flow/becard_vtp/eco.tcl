@@ -35,17 +35,41 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
-if {$setup_before < 0.0 || $hold_before < 0.02} {
+# Repair is off until this stage has been run: run 11 took the block
+# unrepaired to its first whole sign-off run.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
+set eco_setup_passes 10
+set repair [expr {$eco_repair && ($setup_before < 0.0 || $hold_before < 0.02)}]
+if {$repair} {
     lassign [snapshot] cells_before nets_before
 
-    # repair on the extracted slack, then legalise only what moved
+    # Repair on the extracted slack: slew and capacitance first, since the
+    # routed nets are longer than the placement's estimate that the earlier
+    # stages repaired to, then setup and hold.
     global_route -start_incremental
-    repair_timing -setup -repair_tns 100 -verbose
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco_electrical_before.rpt
+    repair_design -verbose
+    repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes -verbose
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin -verbose
     set_dont_use $hold_delay_cells
+
+    # Only new and resized cells are legalised: the rest are locked, so that
+    # their wires stay and the router takes up few nets.
+    set locked {}
+    dict for {name place} $cells_before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] getName] ne [lindex $place 2]} continue
+
+        # a locked tie cell loses its padding, and new cells then abut it
+        if {[lindex $place 2] eq $tie_cell} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
     set_placement_padding -masters $tie_cell -left 1 -right 1
     detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement
 
     # A net keeps its wires only if none of its cells was added, moved or
@@ -73,13 +97,15 @@ if {$setup_before < 0.0 || $hold_before < 0.02} {
         }
     }
     puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
-    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    if {[repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion]} {
-        detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
+    if {[repair_antennas -ratio_margin 30 -allow_congestion]} {
+        detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
     }
     check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
+} elseif {!$eco_repair} {
+    puts "eco: repair is off, no change"
 } else {
     puts "eco: setup and hold met on the extracted wires, no change"
 }
@@ -89,4 +115,13 @@ check_supplies
 save_stage 5_3_eco
 
 write_def $out_dir/5_3_eco.def
-extract_and_time 5_3_eco
+
+# an unchanged block keeps the routed stage's extraction
+if {$repair} {
+    extract_and_time 5_3_eco
+} else {
+    foreach corner {slow fast} {
+        file copy -force $out_dir/5_2_route_$corner.spef $out_dir/5_3_eco_$corner.spef
+    }
+    timing_report 5_3_eco
+}

@@ -9,13 +9,16 @@ set ::clock_tree_built 1
 read_constraints route
 read_guides $out_dir/5_1_grt.guide
 
-# detailed route on the layers that set_layers gives
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Detailed route on the layers that set_layers gives. In run 11 the count
+# fell to 20 by the 11th iteration and stayed there to the 57th, each later
+# iteration taking up to 10 minutes, so the router stops at the 20th.
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 20 -verbose 1
+write_db $out_dir/5_2_route_unrepaired.odb
 
-# Diodes added here need one more pass of the router.
+# Diodes added here need a few more passes of the router.
 check_antennas -report_file $report_dir/5_2_route_antennas.rpt
 if {[repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion]} {
-    detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 8 -verbose 1
     check_antennas -report_file $report_dir/5_2_route_antennas.rpt
 }
 
