@@ -103,7 +103,71 @@ that to -0.185 ns with 17 endpoints left (236 cells sized up, 11 cloned),
 and hold repair added 1,087 buffers to reach +0.100 ns. These figures use
 wire-load estimates for the nets that the repair changed (EST-0027), not
 extraction. The legaliser then failed its padding check on 6 tie cells
-that had been locked. Tie cells are no longer locked.
+that had been locked. Tie cells are no longer locked. The second try
+changed 4,349 cells and took up 9,400 nets again, and the incremental
+global route then stopped on congestion (GRT-0232); it now allows
+congestion, as the global-route stage does. The third try's router went
+from 51,740 violations to 14,246 in two iterations with 4 threads, and had
+not finished when this record was written, so the ECO's extracted slack is
+not known.
+
+Sign-off
+--------
+
+The whole run (``signoff run signoff/becard_vtp.toml``, both modes, three
+corners) took 38 minutes with 11 jobs, 37 of them in the DRC deck. Before
+the misses were listed it ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL becard_vtp (not signed off): 21 passed; failed: routing,
+   antenna, drc, lvs, slack, clocks, electrical, record; open: size;
+   not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -3.359 ns at ss in ``func`` (116 endpoints); hold -0.199 (ss),
+       -0.163 (tt), -0.116 ns (ff) in both modes; ``shift`` setup +6.04 ns
+       (ss) and +10.29 ns (ff)
+   * - electrical
+     - slew over at 21,698 pins at ss, worst 11.65 ns on an antenna diode;
+       capacitance over at 270 pins
+   * - clocks
+     - clock-pin slew 599.75 ps at tt, 852 of 15,737 pins over 150 ps
+   * - routing, drc, lvs, antenna
+     - 58 rule violations and 14 shorts; DRC 15 of m1.2 and 4 of m4.2; LVS 7
+       shorts; 28 nets over the antenna ratio
+   * - power, ir
+     - 156.0 mW (72.7 mW SRAMs at 6 mW each, 25.5 mW clock); IR drop 0.07%
+   * - record
+     - no row yet in runs/signoff.csv
+   * - passed
+     - lock, design, bench, coverage, structure, equiv, rtl, gatesim,
+       crossings, placement, macros, grid, ir, power, corners, parasitics,
+       sdc, constrained, exceptions, goals, mutants
+
+Every miss then went into signoff/pending with its figure, and the whole
+run was made again with ``--record`` (runs/11-signoff.txt).
+
+The project's own scripts on the same database:
+
+.. code-block:: text
+
+   PASS utilisation: 50.9% of the placeable core (1114810 of 2188832 um2)
+   PASS outline: die 2514.82 x 1572.16 um, 1.600:1 east-west, target 1.6:1
+   FAIL skew_clk: arrival spread 1.803 ns at slow, 0.680 ns at fast, at most 0.25
+   FAIL insertion_clk: latest arrival 5.865 ns at slow, 2.151 ns at fast, at most 2.0
+   FAIL capacitance: 16.0% of 5833 nets over 200 um within 10% of extraction, at least 90%
+   FAIL wns: global route -5.425 ns, sign-off -3.359 ns, 2.066 ns apart, at most 0.4
+   SCAN_SHIFT PASS (8 chains, 15,737 flops)
+
+The hand-off views were written from the final database and the sign-off
+run's extraction, a session for each corner: 76 clock-to-output arcs, each
+faster in the ff model than in the ss model.
 
 Not done in this run
 --------------------

@@ -3,7 +3,8 @@ Runs
 
 Each run is recorded in its own page. Figures are at the slow corner
 (ss_100C_1v60, maximum RC) with the stage's setup uncertainty; clocks are
-ideal before the clock tree.
+ideal before the clock tree. runs/signoff.csv holds the main figures of the
+last whole sign-off run, as ``signoff run --record`` wrote them.
 
 .. list-table::
    :header-rows: 1
