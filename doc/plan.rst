@@ -387,14 +387,16 @@ Floorplan
 ---------
 
 Utilisation is the standard-cell area after scan insertion, without taps or
-fill, over the placeable core, which is the core less the macros, the hard
-placement blockages of the macro channels and the routing strip above the
-candidate-store row. The core holds the macro area
+fill, over the placeable core, which is the core less the macro rows with
+their channels and the strip above the candidate-store row. The outline was
+sized by that rule at RTL freeze: the macro area
 (8 x 479.78 x 397.5 um = 1.526 mm\ :sup:`2`), the channels, the strip and the
-cell area divided by 0.46, at 1.6:1, wider east-west. A macro row is four
-macros, two end channels of 15.18 um and three inner channels of 44.62 um,
-2,087 um in all, so a core narrower than that is widened to the rows and the
-utilisation shortfall is listed.
+cell area divided by 0.46, at 1.6:1, wider east-west. It is now fixed at
+2,514.82 x 1,572.16 um, an input of the floorplan, which reports the
+utilisation against it both by the sizing rule and over the rows that are
+left once the clearances below the macro rows are taken out. A macro row is
+four macros, two end channels of 15.18 um and three inner channels of
+44.62 um, 2,087 um in all.
 
 The inner channels carry the side pins of two macros each, the nets that
 cross the macro row and, in the middle channel of the track-store row, the
@@ -422,11 +424,26 @@ and control in the middle), the track-store row (port 0 at the bottom facing
 the intake band, port 1 output at the top facing the lanes), the lane band
 (stream capture under each macro, lanes west to east, ranking unit in the
 middle, kinematics and formatter at the east end with the output pins), and
-the candidate-store row with a strip of at least 15 um above it. The strip
-has no rows and carries only the routes to the macros' top-edge pins,
-because cells placed there pulled their nets across the macro row (run 06).
-Every channel is under a hard placement blockage, and soft blockages keep
-cells 10 um back from the channel mouths.
+the candidate-store row with a strip of at least 15 um above it. Every
+channel is under a hard placement blockage, and soft blockages keep cells
+10 um back from the channel mouths.
+
+Below each macro row the rows end 6 um short of the macros, and the met4
+straps 5 um short, so that the 74 port-0 pins of each macro can drop and
+turn. In run 11 the router's last shorts lay along the track store's bottom
+edge, where the straps ended 0.3 um below the pins and the first row of
+cells began 1.9 um below them.
+
+The strip has rows, but only the capture registers of the candidate store's
+port 1 are placed in it, by the floorplan, each above its own ``dout1`` pin
+in the strip's second or third row. The strip is under a hard placement
+blockage through global placement, because cells placed there pulled their
+nets across the macro row (run 06), and the blockage is lifted after it, so
+that the buffers and clock buffers of those registers can sit beside them.
+A macro's read data output may drive 27.56 fF, and in run 11 the port-1
+outputs, whose registers the placer had put below the row, drove up to
+232 fF. The floorplan check holds every SRAM data output within that limit
+on the placement's estimate.
 
 The SRAM Liberty view limits the slew on the address, mask and chip-select
 pins to 0.04 ns, its table's last point. No cell meets that at the slow

@@ -431,5 +431,43 @@ if {$scan_flops == 0} {
     result [expr {[llength $bad] ? "FAIL" : "PASS"}] scan_enable [expr {[llength $bad] ? [join $bad "; "] : "$scan_flops scan flops and $gates clock gates on scan_en"}]
 }
 
+# SRAM read data loads on the placed block, against the macro's own limit.
+# Each read is captured beside its pins, so the placement's estimate must
+# already hold every data output within it.
+if {[catch {
+    source flow/lib/setup.tcl
+    read_timing_views
+    set_kit_rules
+    set_layers
+    read_constraints place
+    estimate_parasitics -placement
+} message]} { fatal "timing set-up: $message" }
+set file [open [lindex $sram_lib 0]]
+set text [read $file]
+close $file
+if {![regexp {bus\(dout1\)\s*\{[^\}]*?max_capacitance\s*:\s*([0-9.]+)} $text -> limit_pf]} { fatal "no max_capacitance on dout1 in $sram_lib" }
+set scene [sta::find_scene slow]
+set over {}
+set worst 0.0
+set worst_pin ""
+set loaded 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^dout[01]\[\d+\]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set net [get_nets -quiet [[$iterm getNet] getName]]
+        if {$net eq ""} { fatal "no timing net for [[$iterm getNet] getName]" }
+        set load [expr {[$net capacitance $scene max] * 1e12}]
+        incr loaded
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {$load > $worst} { set worst $load; set worst_pin $name }
+        if {$load > $limit_pf} { lappend over [format "%s %.1f fF" $name [expr {$load * 1000}]] }
+    }
+}
+if {!$loaded} { fatal "no loaded SRAM data outputs found" }
+set detail [format "%d data outputs, worst %.1f fF on %s, limit %.2f fF" $loaded [expr {$worst * 1000}] $worst_pin [expr {$limit_pf * 1000}]]
+if {[llength $over]} { set detail "[llength $over] over: [join [lrange $over 0 4] {, }]; $detail" }
+result [expr {[llength $over] ? "FAIL" : "PASS"}] sram_output_load $detail
+
 puts [expr {$failures ? "CHECK_FLOORPLAN FAIL" : "CHECK_FLOORPLAN PASS"}]
 exit [expr {$failures ? 1 : 0}]

@@ -30,6 +30,7 @@ set setup_uncertainty 0.375
 set stage_setup_margin {place 1.0 cts 0.6 route 0.0}
 
 # floorplan
+set die_size {2514.82 1572.16}
 set utilisation 0.46
 set aspect 1.6
 set channel_min 15.0

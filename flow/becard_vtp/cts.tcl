@@ -26,7 +26,12 @@ foreach inst [$block getInsts] {
 # tree
 set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_clock_inverters
+# Leaf clusters of at most 16 sinks within 40 um. With the builder's own
+# choice (20 within 50 um, and none at all on the gated nets) 852 clock pins
+# of run 11 were over 150 ps at tt, on leaf nets of 9 to 37 registers spread
+# over the intake, the configuration and the ring.
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
     -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 

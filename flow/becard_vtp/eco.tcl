@@ -35,9 +35,8 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
-# Repair is off until this stage has been run: run 11 took the block
-# unrepaired to its first whole sign-off run.
-set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
+# ECO_REPAIR=0 takes the routed block through unchanged.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 set eco_setup_passes 10
 set repair [expr {$eco_repair && ($setup_before < 0.0 || $hold_before < 0.02)}]
 if {$repair} {

@@ -51,12 +51,10 @@ set macro_width [um [[$db findMaster $sram_master] getWidth]]
 set macro_height [um [[$db findMaster $sram_master] getHeight]]
 set macro_area [expr {8 * $macro_width * $macro_height}]
 
-# Core from the plan's rule: macros, channel blockages and cells at the
-# target utilisation, in a 1.6:1 outline. A macro row is four macros and
-# five channels packed together; the rest of the core width beside each
-# row is placeable. The row band is rounded out to whole rows, so the
-# placeable core is the core less two row bands and the routing strip
-# above the top row, and the outline is found by bisection. A core narrower than a macro row is widened to the row.
+# The outline was sized at RTL freeze by the plan's rule (macros, channel
+# blockages and cells at the starting utilisation, 1.6:1) and is now fixed.
+# A macro row is four macros and five channels packed together, and the
+# rest of the core width beside each row is placeable.
 set site_width 0.46
 set row_height 2.72
 set die_margin_x [expr {23 * $site_width}]
@@ -80,28 +78,19 @@ while {($macro_sites + $inner_channel_sites) % $gcell_sites != 0} { incr inner_c
 set end_channel [expr {$end_channel_sites * $site_width}]
 set inner_channel [expr {$inner_channel_sites * $site_width}]
 set row_width [expr {4 * $macro_width + 2 * $end_channel + 3 * $inner_channel}]
-set wanted [expr {$scan_area / $utilisation}]
 set top_strip 15.0
-proc placeable_for {die_width} {
-    global aspect die_margin_x die_margin_y band_height row_width top_strip
-    set width [expr {$die_width - 2 * $die_margin_x}]
-    set height [expr {$die_width / $aspect - 2 * $die_margin_y}]
-    return [expr {$width * ($height - $top_strip) - 2 * $row_width * $band_height}]
+
+lassign $die_size die_width die_height
+if {abs($die_width / $site_width - round($die_width / $site_width)) > 1e-6
+    || abs($die_height / $row_height - round($die_height / $row_height)) > 1e-6} {
+    error "floorplan: die $die_width x $die_height um is off the site and row grid"
 }
-set low [expr {$row_width + 2 * $die_margin_x}]
-set high [expr {10 * $low}]
-set widened [expr {[placeable_for $low] > $wanted}]
-if {!$widened} {
-    while {$high - $low > 0.01} {
-        set middle [expr {($low + $high) / 2.0}]
-        if {[placeable_for $middle] < $wanted} { set low $middle } else { set high $middle }
-    }
-}
-set die_width [expr {round($low / $site_width) * $site_width}]
 if {$die_width - 2 * $die_margin_x < $row_width} {
-    set die_width [expr {ceil(($row_width + 2 * $die_margin_x) / $site_width) * $site_width}]
+    error "floorplan: die $die_width um is narrower than the macro row"
 }
-set die_height [expr {round($die_width / $aspect / $row_height) * $row_height}]
+# the plan's sizing rule, against which the starting utilisation is given
+set sized_placeable [expr {($die_width - 2 * $die_margin_x) * ($die_height - 2 * $die_margin_y - $top_strip)
+    - 2 * $row_width * $band_height}]
 set core_width [expr {$die_width - 2 * $die_margin_x}]
 set core_height [expr {$die_height - 2 * $die_margin_y}]
 set core_left $die_margin_x
@@ -155,9 +144,11 @@ set intake_height [expr {($side_area * $intake / $cell_area - $row_end_area) / $
 # overflowed there, where the stream bits leave the track store.
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
-proc macro_bottom {wanted_top} {
+proc macro_bottom {wanted_top {rounding round}} {
     global sram_top_pitch sram_top_offset macro_height
-    set top [expr {round(($wanted_top - $sram_top_offset) / $sram_top_pitch) * $sram_top_pitch + $sram_top_offset}]
+    set steps [expr {($wanted_top - $sram_top_offset) / $sram_top_pitch}]
+    set steps [expr {$rounding eq "ceil" ? ceil($steps - 1e-6) : round($steps)}]
+    set top [expr {$steps * $sram_top_pitch + $sram_top_offset}]
     return [expr {$top - $macro_height}]
 }
 proc row_above {y} {
@@ -167,7 +158,13 @@ proc row_above {y} {
 # The detailed placer's padding check fails on a row that starts 0.22 um
 # above a macro, so each row band keeps 1 um clear of its macros.
 set band_clearance 1.0
-set track_bottom [macro_bottom [expr {$core_bottom + $intake_height + $macro_height}]]
+# Below each macro row the clearance is 6 um. The 74 port-0 pins of each
+# macro face the cells there, and in run 11 the router's last shorts sat
+# along the track store's bottom edge, between the pins' met4 drops, the
+# cells' met1 pins one row down and the ends of the met4 straps 0.3 um
+# short of the macro.
+set pin_clearance 6.0
+set track_bottom [macro_bottom [expr {$core_bottom + $intake_height + $pin_clearance + $macro_height}] ceil]
 set cand_bottom [macro_bottom [expr {$core_top - $top_strip}]]
 while {$core_top - [row_above [expr {$cand_bottom + $macro_height + $band_clearance}]] < $top_strip} {
     set cand_bottom [expr {$cand_bottom - $sram_top_pitch}]
@@ -195,7 +192,7 @@ foreach {store bottom} [list u_track_store $track_bottom u_cand_store $cand_bott
     # The rows that the band crosses keep only their ends beside the macro
     # row. The band is kept free by hard blockages over the channels and
     # over the slivers above and below the macros, from row edge to row edge.
-    set band_bottom [expr {$core_bottom + floor(($bottom - $band_clearance - $core_bottom) / $row_height) * $row_height}]
+    set band_bottom [expr {$core_bottom + floor(($bottom - $pin_clearance - $core_bottom) / $row_height) * $row_height}]
     set band_top [expr {$core_bottom + ceil(($bottom + $macro_height + $band_clearance - $core_bottom) / $row_height) * $row_height}]
     lappend bands [list $band_bottom $band_top]
     foreach row [$block getRows] {
@@ -232,12 +229,13 @@ foreach {store bottom} [list u_track_store $track_bottom u_cand_store $cand_bott
 
 # The strip above the candidate store row is reached only through the
 # channels and the row ends. Cells placed there pulled their nets across
-# the macro row, so the strip has no rows and carries only the routes to
-# the macros' top-edge pins.
+# the macro row (run 06), so the strip is held by a hard blockage through
+# global placement and only port 1's capture registers are put there, by
+# hand, once the taps are in. The placement stage lifts the blockage, so
+# that the buffers and clock buffers of those registers can sit beside
+# them.
 set strip_bottom [lindex $bands 1 1]
-foreach row [$block getRows] {
-    if {[um [[$row getBBox] yMin]] >= $strip_bottom - 0.001} { odb::dbRow_destroy $row }
-}
+set strip_blockage [odb::dbBlockage_create $block [dbu $core_left] [dbu $strip_bottom] [dbu $core_right] [dbu $core_top]]
 
 # Soft blockages at the channel mouths keep cells back from the routes
 # that enter the channels.
@@ -285,15 +283,106 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tr
 # taps
 tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x 0 -halo_width_y 0
 
+# Capture registers of every SRAM read port beside their pins. A data
+# output may drive 27.56 fF, about 100 um of wire, and the placer put some
+# of them farther away (run 11: up to 232 fF on the candidate store's port
+# 1, whose pins face the strip). Each register goes above or below its own
+# pin, in the first two rows past the 6 um clearance under a macro or in the
+# second and third rows over it, alternately, since one row cannot hold all
+# 32 at the pin pitch. They stay fixed through global placement only.
+proc free_x {row wanted width} {
+    global occupied
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    for {set k 0} {$k < 400} {incr k} {
+        foreach sign {1 -1} {
+            set x [expr {[$box xMin] + (round(double($wanted - [$box xMin]) / $site) + $sign * $k) * $site}]
+            if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+            set clash 0
+            foreach span [dict get $occupied [$row getName]] {
+                lassign $span x0 x1
+                if {$x < $x1 && $x + $width > $x0} { set clash 1; break }
+            }
+            if {!$clash} { return $x }
+        }
+    }
+    error "floorplan: no free site near [expr {$wanted / 1000.0}] um in [$row getName]"
+}
+set occupied {}
+foreach row [$block getRows] { dict set occupied [$row getName] {} }
+set rows_at {}
+foreach row [$block getRows] { dict lappend rows_at [[$row getBBox] yMin] $row }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows_at [$box yMin]]} continue
+    foreach row [dict get $rows_at [$box yMin]] {
+        set row_box [$row getBBox]
+        if {[$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin]} {
+            dict lappend occupied [$row getName] [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+# rows past a macro edge that span x, nearest first
+proc rows_beside {macro_box x above} {
+    set found {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        if {$above && [$box yMin] >= [$macro_box yMax]} { lappend found [list [expr {[$box yMin] - [$macro_box yMax]}] $row] }
+        if {!$above && [$box yMax] <= [$macro_box yMin]} { lappend found [list [expr {[$macro_box yMin] - [$box yMax]}] $row] }
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+set capture_lines {}
+foreach store {u_track_store u_cand_store} {
+    foreach slice {0 1 2 3} {
+        set macro [dict get $srams $store $slice]
+        set macro_box [$macro getBBox]
+        foreach iterm [$macro getITerms] {
+            if {![regexp {^dout[01]\[(\d+)\]$} [[$iterm getMTerm] getName] pin_name bit]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load getInst] ne $macro} { lappend loads $load }
+            }
+            if {![llength $loads]} continue
+            if {[llength $loads] != 1 || [[$loads getMTerm] getName] ne "D" || ![is_scan_flop [[$loads getInst] getMaster]]} {
+                error "floorplan: [$macro getName]/$pin_name does not drive one register's D pin alone"
+            }
+            set flop [$loads getInst]
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set above [expr {[$pin yMax] >= [$macro_box yMax]}]
+            set rows [rows_beside $macro_box $x $above]
+            set first [expr {$above ? 1 : 0}]
+            if {[llength $rows] < $first + 2} { error "floorplan: no rows beside [$macro getName]/$pin_name" }
+            set row [lindex $rows [expr {$first + $bit % 2}]]
+            set width [[$flop getMaster] getWidth]
+            set left [free_x $row [expr {$x - $width / 2}] $width]
+            $flop setOrient [$row getOrient]
+            $flop setLocation $left [[$row getBBox] yMin]
+            $flop setPlacementStatus FIRM
+            dict lappend occupied [$row getName] [list $left [expr {$left + $width}]]
+            lappend capture_lines [format "%-44s %-10s %-56s %9.2f %9.2f" [$macro getName] $pin_name [$flop getName] [um $left] [um [[$row getBBox] yMin]]]
+        }
+    }
+}
+puts "floorplan: [llength $capture_lines] SRAM capture registers placed beside their pins"
+set file [open $report_dir/floorplan_capture.txt w]
+puts $file [join $capture_lines \n]
+close $file
+
 source flow/$block_name/pdn.tcl
 
 # report
 set placeable 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
+    if {[um [$box yMin]] >= $strip_bottom - 0.001} continue
     set placeable [expr {$placeable + [um [$box dx]] * [um [$box dy]]}]
 }
-set target_util [expr {$scan_area / $placeable}]
 set lines {}
 lappend lines [format "die_um %.2f x %.2f" $die_width $die_height]
 lappend lines [format "core_um %.2f x %.2f" $core_width $core_height]
@@ -302,9 +391,10 @@ lappend lines [format "row_ends_um %.2f west, %.2f east" $west_end $east_end]
 lappend lines [format "macro_area_um2 %.1f" $macro_area]
 lappend lines [format "cell_area_um2 %.1f" $cell_area]
 lappend lines [format "scan_cell_area_um2 %.1f" $scan_area]
+lappend lines [format "sized_placeable_um2 %.1f" $sized_placeable]
+lappend lines [format "utilisation_pct %.2f" [expr {100 * $scan_area / $sized_placeable}]]
 lappend lines [format "placeable_um2 %.1f" $placeable]
-lappend lines [format "utilisation_pct %.2f" [expr {100 * $target_util}]]
-lappend lines [format "widened %d" $widened]
+lappend lines [format "row_utilisation_pct %.2f" [expr {100 * $scan_area / $placeable}]]
 lappend lines [format "intake_band_um %.2f" [expr {[lindex $bands 0 0] - $core_bottom}]]
 lappend lines [format "lane_band_um %.2f" [expr {[lindex $bands 1 0] - [lindex $bands 0 1]}]]
 lappend lines [format "top_strip_um %.2f" [expr {$core_top - [lindex $bands 1 1]}]]
@@ -316,9 +406,6 @@ set file [open $report_dir/floorplan.txt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
-if {$widened} {
-    puts "floorplan: core widened to the macro row; utilisation [format %.1f [expr {100 * $target_util}]]% is short of [expr {100 * $utilisation}]%"
-}
 
 check_constraints $report_dir/floorplan_check_setup.txt
 save_stage 2_floorplan

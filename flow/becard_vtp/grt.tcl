@@ -80,13 +80,22 @@ route_globally 5_1_grt -verbose
 estimate_parasitics -global_routing
 timing_report 5_1_grt_routed
 
-# Timing is not repaired here but on the extracted wires of the routed
-# block (eco.tcl). In run 10 the global routes gave short nets about three
-# times the wire capacitance of the placement's Steiner estimate (0.091 pF
-# for 0.028 on an 11-load net of the kinematics unit), and setup read
-# -4.99 ns where the clock-tree stage had +0.59 ns; a repair to that
-# estimate would size up thousands of paths that the extraction may not
-# need.
+# Repair to the global routes, at the route stage's uncertainty with no
+# extra margin. Slew and capacitance come first, since the routes are longer
+# than the placement's trees. The changed nets are routed again
+# incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_incremental_congestion.rpt
+estimate_parasitics -global_routing
+timing_report 5_1_grt_repaired
 
 # The SRAM copy of the LEF gives its inputs an antenna gate area, so the
 # nets into the macros are repaired too. The repair's own rerouting stops

@@ -18,8 +18,10 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # The SRAM supply is on four upright met4 bars, which the met5 straps land on.
+# Under each macro the met4 straps stop 5 um short of it, where the rows also
+# end, so that the port-0 pins' met4 drops have room to turn.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
-    -orient R0 -halo {0 0 0 0} -grid_over_boundary
+    -orient R0 -halo {0 5 0 0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

@@ -30,6 +30,28 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # them, and spilled lane cells through the macro rows.
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
+# The strip above the candidate store row opens now, for the buffers and
+# clock buffers of the capture registers placed there at the floorplan.
+set macro_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}] }
+}
+set lifted 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [[$blockage getBBox] yMin] > $macro_top} {
+        odb::dbBlockage_destroy $blockage
+        incr lifted
+    }
+}
+if {$lifted != 1} { error "place: $lifted strip blockages found, 1 expected" }
+
+# the SRAM capture registers may now be resized and legalised like any other
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [is_scan_flop [$inst getMaster]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # scan chains and the scan_en tree by location
 scan_stitch_chains $scan_chains $sync_first_stage $report_dir/scan_chains.txt
 scan_enable_tree $scan_enable_fanout $scan_enable_buffer 1

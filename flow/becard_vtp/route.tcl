@@ -10,15 +10,18 @@ read_constraints route
 read_guides $out_dir/5_1_grt.guide
 
 # Detailed route on the layers that set_layers gives. In run 11 the count
-# fell to 20 by the 11th iteration and stayed there to the 57th, each later
-# iteration taking up to 10 minutes, so the router stops at the 20th.
-detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 20 -verbose 1
+# fell to 20 by the 11th iteration and stayed there, at the track store's
+# bottom edge, which the floorplan now keeps clear. The cap only bounds a
+# run that does not converge.
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 30 -verbose 1
 write_db $out_dir/5_2_route_unrepaired.odb
 
-# Diodes added here need a few more passes of the router.
+# Diodes added here need more passes of the router. On detailed routes the
+# repair serves one round only (GRT-0121), and in run 11 its 1,291 diodes
+# reopened 20,868 violations, which 8 passes left at 86.
 check_antennas -report_file $report_dir/5_2_route_antennas.rpt
-if {[repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion]} {
-    detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 8 -verbose 1
+if {[repair_antennas -iterations 1 -ratio_margin 30 -allow_congestion]} {
+    detailed_route -output_drc $report_dir/5_2_route_drc.rpt -droute_end_iter 30 -verbose 1
     check_antennas -report_file $report_dir/5_2_route_antennas.rpt
 }
 
