@@ -16,6 +16,34 @@ if {$output eq ""} {
 # met1..met5 are layers 2..6 of the rules, li1 being layer 1
 set layers {met1 2 met2 3 met3 4 met4 5 met5 6}
 
+# Extracted over modelled capacitance per micron of routed wire, from a
+# least-squares fit of the sign-off extraction on the routed length per
+# layer of run 11's 5,833 nets over 200 um. No one neighbour spacing or
+# plate assumption of the tables fits both corners, so the model is scaled
+# per layer. met5 carries no signal routes and keeps the model.
+set extracted_over_model {
+    slow {met1 0.899 met2 0.869 met3 0.922 met4 0.845 met5 1.0}
+    fast {met1 1.025 met2 0.944 met3 1.043 met4 0.982 met5 1.0}
+}
+
+# Routed over global-route length per layer on the same nets of run 11.
+# The global route puts wire on met3 and met4 that the router lays on met1
+# and met2, and its estimate adds a met1 stub from every pin to the centre
+# of its routing cell (3.5 um a pin, where the routes needed 0.4 um a pin
+# beyond the guides). These values serve the global-route estimate only.
+set routed_over_global {met1 0.771 met2 1.080 met3 0.949 met4 0.869 met5 1.0}
+
+# The placement and clock-tree estimates price a Steiner tree with one
+# wire RC for each direction. It is the routed mix of that direction's
+# layers in run 11, times the routed over Steiner length of the same nets
+# (placement's Steiner trees for signal nets, the clock tree stage's for
+# clock nets).
+set routed_mix {
+    signal {met1 0.342 met2 0.308 met3 0.281 met4 0.070}
+    clock {met1 0.225 met2 0.234 met3 0.401 met4 0.140}
+}
+set routed_over_steiner {signal 1.124 clock 1.091}
+
 proc read_rules {path} {
     set file [open $path]
     set tables {}
@@ -67,8 +95,8 @@ proc lef_layers {path} {
         } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
             set layer ""
         } elseif {$layer ne ""} {
-            foreach key {PITCH WIDTH RESISTANCE} {
-                if {[regexp "^\\s*$key\\s+(\[0-9.\]+)\\s*;" $line -> value] && ![dict exists $found $layer $key]} {
+            foreach key {PITCH WIDTH RESISTANCE DIRECTION} {
+                if {[regexp "^\\s*$key\\s+(\[0-9A-Z.\]+)\\s*;" $line -> value] && ![dict exists $found $layer $key]} {
                     dict set found $layer $key $value
                 }
             }
@@ -84,6 +112,7 @@ lappend lines "# resistance in kohm/um, capacitance in pF/um; vias in kohm per c
 
 foreach {corner rules} [list slow $rules_max fast $rules_min] {
     set tables [read_rules $rules]
+    set routed {}
     foreach {name metal} $layers {
         set width [dict get $lef $name WIDTH]
         set pitch [dict get $lef $name PITCH]
@@ -97,10 +126,34 @@ foreach {corner rules} [list slow $rules_max fast $rules_min] {
         }
         set coupling [at_spacing $rows $spacing 1]
         set ground [at_spacing $rows $spacing 2]
-        set capacitance [expr {2.0 * ($coupling + $ground)}]
+        set model [expr {2.0 * ($coupling + $ground)}]
+        set capacitance [expr {$model * [dict get $extracted_over_model $corner $name]}]
         set resistance [lindex [lindex [table $tables $metal "RESOVER 0"] 0] 3]
+        dict set routed $name [list $resistance $capacitance]
         lappend lines [format "set_layer_rc -corner %s -layer %s -resistance %.4e -capacitance %.4e" \
-            $corner $name $resistance $capacitance]
+            $corner $name $resistance [expr {$capacitance * [dict get $routed_over_global $name]}]]
+    }
+
+    # one RC per direction, weighted by the routed mix
+    dict for {type mix} $routed_mix {
+        set options {}
+        foreach direction {HORIZONTAL VERTICAL} option {h v} {
+            set share 0.0
+            set resistance 0.0
+            set capacitance 0.0
+            dict for {name fraction} $mix {
+                if {[dict get $lef $name DIRECTION] ne $direction} continue
+                lassign [dict get $routed $name] r c
+                set share [expr {$share + $fraction}]
+                set resistance [expr {$resistance + $fraction * $r}]
+                set capacitance [expr {$capacitance + $fraction * $c}]
+            }
+            if {$share == 0.0} { error "no $direction layer in the $type mix" }
+            set detour [dict get $routed_over_steiner $type]
+            lappend options -${option}_resistance [format %.4e [expr {$detour * $resistance / $share}]]
+            lappend options -${option}_capacitance [format %.4e [expr {$detour * $capacitance / $share}]]
+        }
+        lappend lines "set_wire_rc -$type -corner $corner $options"
     }
 }
 

@@ -32,14 +32,16 @@ proc read_timing_views {} {
     unsuppress_message STA 1140
 }
 
-# after the design is linked
+# After the design is linked. The kit's file also sets the wire RC of the
+# placement and clock-tree estimates, per corner. Without -corner,
+# set_wire_rc -layers takes the nominal RC of the technology LEF instead of
+# the layer RC, which put run 11's placed nets at 0.39 of their extracted
+# capacitance.
 proc set_kit_rules {} {
-    global kit_dir clock_layers dont_use_cells hold_delay_cells
+    global kit_dir dont_use_cells
     source $kit_dir/dont_use.tcl
     set_dont_use $dont_use_cells
     source $kit_dir/layer_rc.tcl
-    set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layers $clock_layers
 }
 
 # once the rows and tracks exist
