@@ -151,9 +151,9 @@ last whole sign-off run, as ``signoff run --record`` wrote them.
      - 11-first-route.rst
    * - 13
      - run 11's global route re-estimated with the new RC
-     - -3.775 (global route)
-     - -272.7
-     - -0.156 (global route)
+     - -3.671 (global route)
+     - -254.6
+     - -0.164 (global route)
      - 290 (run 11)
      - 86 (run 11)
      - 132,680

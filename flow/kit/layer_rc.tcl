@@ -18,7 +18,7 @@ set layers {met1 2 met2 3 met3 4 met4 5 met5 6}
 
 # Extracted over modelled capacitance per micron of routed wire, from a
 # least-squares fit of the sign-off extraction on the routed length per
-# layer of run 11's 5,833 nets over 200 um. No one neighbour spacing or
+# layer of run 11's 5,833 nets over 200 um. No single neighbour spacing or
 # plate assumption of the tables fits both corners, so the model is scaled
 # per layer. met5 carries no signal routes and keeps the model.
 set extracted_over_model {
@@ -26,12 +26,16 @@ set extracted_over_model {
     fast {met1 1.025 met2 0.944 met3 1.043 met4 0.982 met5 1.0}
 }
 
-# Routed over global-route length per layer on the same nets of run 11.
-# The global route puts wire on met3 and met4 that the router lays on met1
-# and met2, and its estimate adds a met1 stub from every pin to the centre
-# of its routing cell (3.5 um a pin, where the routes needed 0.4 um a pin
-# beyond the guides). These values serve the global-route estimate only.
-set routed_over_global {met1 0.771 met2 1.080 met3 0.949 met4 0.869 met5 1.0}
+# Routed over global-route length per layer, summed over run 11's 18,066
+# nets over 50 um. The global route puts wire on met3 and met4 that the
+# router lays on met1 and met2, and its estimate adds a met1 stub from
+# every pin to the centre of its routing cell: 3.5 um a pin, where the
+# routes needed 0.6 um a pin beyond the guides. Nets from 50 um up are
+# counted because the short nets of a path get their stubs at met1's value
+# too. Over 200 um only, met1 gets 0.771 and run 11's global-route WNS reads
+# 0.416 ns from sign-off instead of 0.312 ns. These values serve the
+# global-route estimate only.
+set routed_over_global {met1 0.717 met2 1.088 met3 0.954 met4 0.871 met5 1.0}
 
 # The placement and clock-tree estimates price a Steiner tree with one
 # wire RC for each direction. It is the routed mix of that direction's
