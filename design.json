@@ -3,6 +3,7 @@
   "files": [
     "rtl/vtp_sync.sv",
     "rtl/vtp_reset_sync.sv",
+    "rtl/vtp_clock_gate.sv",
     "rtl/vtp_sram.sv",
     "rtl/vtp_divider.sv",
     "rtl/vtp_track_store.sv",

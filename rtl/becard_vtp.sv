@@ -175,6 +175,7 @@ module becard_vtp #(
   vtp_intake u_intake (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .trk_valid     (trk_valid),
     .trk_sof       (trk_sof),
     .trk_eof       (trk_eof),
@@ -204,6 +205,7 @@ module becard_vtp #(
   vtp_track_store u_track_store (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .wr_en     (ts_wr_en),
     .wr_addr   (ts_wr_addr),
     .wr_data   (ts_wr_data),
@@ -217,6 +219,7 @@ module becard_vtp #(
   ) u_sched (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .end_valid        (end_valid),
     .end_tag          (end_tag),
     .end_words        (end_words),
@@ -311,6 +314,7 @@ module becard_vtp #(
     ) u_lane (
       .clk            (clk),
       .rst_n          (core_rst_n),
+      .scan_en        (scan_en),
       .bus_kind       (bus_kind),
       .bus_rank       (bus_rank),
       .bus_track_ok   (bus_track_ok),
@@ -350,6 +354,7 @@ module becard_vtp #(
   vtp_lane_record u_record (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .bus_kind    (bus_kind),
     .bus_rank    (bus_rank),
     .bus_data    (bus_data[127:56]),
@@ -367,6 +372,7 @@ module becard_vtp #(
   ) u_rank (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .grow       (phase[0]),
     .tail       (tail),
     .drain      (drain),
@@ -379,6 +385,7 @@ module becard_vtp #(
   vtp_cand_store u_cand_store (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .lane_en    (cand_en),
     .lane_we    (cand_we),
     .lane_addr  (cand_addr),
@@ -399,6 +406,7 @@ module becard_vtp #(
   vtp_kinematics u_kinematics (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .kin_start     (kin_start),
     .kin_region    (kin_region),
     .kin_set       (kin_set),
@@ -429,6 +437,7 @@ module becard_vtp #(
   vtp_formatter u_formatter (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .evt_valid     (evt_valid),
     .evt_accepted  (evt_accepted),
     .evt_overrun   (evt_overrun),
@@ -465,6 +474,7 @@ module becard_vtp #(
   vtp_config u_config (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .update_req   (update_req),
     .update_ack   (update_ack),
     .ring_cuts    (ring_cuts),
@@ -484,6 +494,7 @@ module becard_vtp #(
   vtp_status u_status (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .evt_valid        (evt_valid),
     .evt_accepted     (evt_accepted),
     .evt_overrun      (evt_overrun),
@@ -499,6 +510,7 @@ module becard_vtp #(
   vtp_ring u_ring (
     .ring_clk         (ring_clk),
     .rst_n            (ring_core_rst_n),
+    .scan_en          (scan_en),
     .ring_in          (ring_in),
     .ring_shift       (ring_shift),
     .ring_update      (ring_update),

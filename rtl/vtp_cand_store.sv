@@ -1,6 +1,7 @@
 module vtp_cand_store (
   input  logic         clk,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         lane_en,
   input  logic         lane_we,
@@ -41,6 +42,7 @@ module vtp_cand_store (
     vtp_sram u_sram (
       .clk       (clk),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .p0_en     (port_en),
       .p0_we     (port_we),
       .p0_wmask  (port_wmask[4*i +: 4]),

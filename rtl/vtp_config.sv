@@ -1,6 +1,7 @@
 module vtp_config (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          update_req,
   output logic          update_ack,
@@ -112,23 +113,51 @@ module vtp_config (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      hold <= ring_cuts;
+  logic hold_clk;
+
+  vtp_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= ring_cuts;
+  end
+
+  // cut sets, each on its own gate, open in reset so that a simulation that
+  // starts in reset loads the defaults
+  logic cuts0_clk;
+  logic cuts1_clk;
+
+  vtp_clock_gate u_cuts0_gate (
+    .clk         (clk),
+    .enable      ((commit & active_set) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cuts0_clk)
+  );
+
+  vtp_clock_gate u_cuts1_gate (
+    .clk         (clk),
+    .enable      ((commit & ~active_set) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cuts1_clk)
+  );
+
+  always_ff @(posedge cuts0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cuts0 <= CUTS_RESET;
+    end else begin
+      cuts0 <= hold;
     end
   end
 
-  // cut sets
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cuts1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cuts0 <= CUTS_RESET;
       cuts1 <= CUTS_RESET;
-    end else if (commit) begin
-      if (active_set) begin
-        cuts0 <= hold;
-      end else begin
-        cuts1 <= hold;
-      end
+    end else begin
+      cuts1 <= hold;
     end
   end
 

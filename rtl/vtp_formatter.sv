@@ -1,6 +1,7 @@
 module vtp_formatter (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          evt_valid,
   input  logic          evt_accepted,
@@ -160,17 +161,26 @@ module vtp_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      entry_due[write_index]         <= timer + MATCH_DELAY - evt_age;
-      entry_tag[write_index]         <= evt_tag;
-      entry_outcome[write_index]     <= {evt_malformed, evt_overrun, evt_accepted};
-      entry_truncated[write_index]   <= evt_truncated;
-      entry_set[write_index]         <= evt_set;
-      entry_lost_before[write_index] <= lost_pending;
-      entry_words[write_index]       <= evt_words;
-      entry_event[write_index]       <= event_count;
-      entry_region[write_index]      <= evt_region;
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic entry_clk;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc && write_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_due[i]         <= timer + MATCH_DELAY - evt_age;
+      entry_tag[i]         <= evt_tag;
+      entry_outcome[i]     <= {evt_malformed, evt_overrun, evt_accepted};
+      entry_truncated[i]   <= evt_truncated;
+      entry_set[i]         <= evt_set;
+      entry_lost_before[i] <= lost_pending;
+      entry_words[i]       <= evt_words;
+      entry_event[i]       <= event_count;
+      entry_region[i]      <= evt_region;
     end
   end
 
@@ -222,15 +232,24 @@ module vtp_formatter (
 
   // The next accepted event can finish its kinematics before this one's
   // decision leaves, so results are kept in two banks by region parity.
-  always_ff @(posedge clk) begin
-    if (kres_valid) begin
-      results_mask[kres_region[0]]     <= kres_mask;
-      results_passed[kres_region[0]]   <= kres_passed;
-      results_trig[kres_region[0]]     <= kres_trig;
-      results_kept[kres_region[0]]     <= kres_kept;
-      results_pairs[kres_region[0]]    <= kres_pairs;
-      results_triplets[kres_region[0]] <= kres_triplets;
-      results_quads[kres_region[0]]    <= kres_quads;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic bank_clk;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (kres_valid && kres_region[0] == 1'(b)),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      results_mask[b]     <= kres_mask;
+      results_passed[b]   <= kres_passed;
+      results_trig[b]     <= kres_trig;
+      results_kept[b]     <= kres_kept;
+      results_pairs[b]    <= kres_pairs;
+      results_triplets[b] <= kres_triplets;
+      results_quads[b]    <= kres_quads;
     end
   end
 
@@ -276,12 +295,19 @@ module vtp_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_results) begin
-      candidate_region <= entry_region[match1_index];
-      candidate_tag    <= entry_tag[match1_index];
-      candidate_event  <= entry_event[match1_index][3:0];
-    end
+  logic candidate_clk;
+
+  vtp_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (take_results),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_region <= entry_region[match1_index];
+    candidate_tag    <= entry_tag[match1_index];
+    candidate_event  <= entry_event[match1_index][3:0];
   end
 
   // output words

@@ -1,6 +1,7 @@
 module vtp_intake (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          trk_valid,
   input  logic          trk_sof,
@@ -66,11 +67,21 @@ module vtp_intake (
   always_ff @(posedge clk) begin
     trk_sof_q <= trk_sof;
     trk_eof_q <= trk_eof;
-    if (trk_valid) begin
-      trk_tag_q <= trk_tag;
-      trk_data_q <= trk_data;
-      active_set_q <= active_set;
-    end
+  end
+
+  logic input_clk;
+
+  vtp_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (trk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    trk_tag_q <= trk_tag;
+    trk_data_q <= trk_data;
+    active_set_q <= active_set;
   end
 
   // track word fields
@@ -157,6 +168,21 @@ module vtp_intake (
     end
   end
 
+  // stage s loads only when a word enters it
+  logic [LIST-1:1] stage_load;
+  logic            stage_clk [1:LIST-1];
+
+  assign stage_load = {word_q[LIST-2:1], processed};
+
+  for (genvar s = 1; s < LIST; s++) begin : g_stage
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+  end
+
   // end report
   logic [10:0] idle_q;
 
@@ -183,15 +209,22 @@ module vtp_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (last_q[1] | malformed) begin
-      end_tag <= event_tag_q;
-      end_words <= words_q;
-      end_malformed <= malformed;
-      end_truncated <= words_q > 6'(MAX_WORDS);
-      end_set <= event_set_q;
-      end_age <= malformed ? idle_q : 11'd0;
-    end
+  logic end_clk;
+
+  vtp_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (last_q[1] | malformed),
+    .test_enable (scan_en),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk) begin
+    end_tag <= event_tag_q;
+    end_words <= words_q;
+    end_malformed <= malformed;
+    end_truncated <= words_q > 6'(MAX_WORDS);
+    end_set <= event_set_q;
+    end_age <= malformed ? idle_q : 11'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,35 +268,36 @@ module vtp_intake (
   logic               set_q [1:RADIUS+3];
   logic [15:0]        magnitude_q;
 
-  always_ff @(posedge clk) begin
-    if (processed) begin
-      x_q[1] <= word_x;
-      y_q[1] <= word_y;
-      tx_q[1] <= word_tx;
-      ty_q[1] <= word_ty;
-      w_q[1] <= word_w;
-      quality_ok_q[1] <= quality_ok;
-      set_q[1] <= word_set;
-      magnitude_q <= magnitude;
+  always_ff @(posedge stage_clk[1]) begin
+    x_q[1] <= word_x;
+    y_q[1] <= word_y;
+    tx_q[1] <= word_tx;
+    ty_q[1] <= word_ty;
+    w_q[1] <= word_w;
+    quality_ok_q[1] <= quality_ok;
+    set_q[1] <= word_set;
+    magnitude_q <= magnitude;
+  end
+
+  for (genvar s = 2; s < LIST; s++) begin : g_position
+    always_ff @(posedge stage_clk[s]) begin
+      x_q[s] <= x_q[s-1];
+      y_q[s] <= y_q[s-1];
+      tx_q[s] <= tx_q[s-1];
+      ty_q[s] <= ty_q[s-1];
     end
-    for (int s = 2; s < LIST; s++) begin
-      if (word_q[s-1]) begin
-        x_q[s] <= x_q[s-1];
-        y_q[s] <= y_q[s-1];
-        tx_q[s] <= tx_q[s-1];
-        ty_q[s] <= ty_q[s-1];
-      end
+  end
+
+  for (genvar s = 2; s <= RADIUS + 1; s++) begin : g_weight
+    always_ff @(posedge stage_clk[s]) begin
+      w_q[s] <= w_q[s-1];
     end
-    for (int s = 2; s <= RADIUS + 1; s++) begin
-      if (word_q[s-1]) begin
-        w_q[s] <= w_q[s-1];
-      end
-    end
-    for (int s = 2; s <= RADIUS + 3; s++) begin
-      if (word_q[s-1]) begin
-        quality_ok_q[s] <= quality_ok_q[s-1];
-        set_q[s] <= set_q[s-1];
-      end
+  end
+
+  for (genvar s = 2; s <= RADIUS + 3; s++) begin : g_quality
+    always_ff @(posedge stage_clk[s]) begin
+      quality_ok_q[s] <= quality_ok_q[s-1];
+      set_q[s] <= set_q[s-1];
     end
   end
 
@@ -273,14 +307,13 @@ module vtp_intake (
 
   assign step_product = magnitude_q * 10'd609;
 
-  always_ff @(posedge clk) begin
-    if (word_q[1]) begin
-      step_q[2] <= step_product[24:22];
-    end
-    for (int s = 3; s <= MOMENTUM; s++) begin
-      if (word_q[s-1]) begin
-        step_q[s] <= step_q[s-1];
-      end
+  always_ff @(posedge stage_clk[2]) begin
+    step_q[2] <= step_product[24:22];
+  end
+
+  for (genvar s = 3; s <= MOMENTUM; s++) begin : g_step
+    always_ff @(posedge stage_clk[s]) begin
+      step_q[s] <= step_q[s-1];
     end
   end
 
@@ -325,18 +358,17 @@ module vtp_intake (
                    + $signed({2'b0, ty_high_square_q, ty_low_square_q})
                    + tx_cross_term + ty_cross_term;
 
-  always_ff @(posedge clk) begin
-    if (word_q[SLOPE-1]) begin
-      tx_high_square_q <= tx_high_square[10:0];
-      ty_high_square_q <= ty_high_square[10:0];
-      tx_low_square_q <= tx_low_square[11:0];
-      ty_low_square_q <= ty_low_square[11:0];
-      tx_cross_q <= tx_cross[11:0];
-      ty_cross_q <= ty_cross[11:0];
-    end
-    if (word_q[SLOPE]) begin
-      slope_q <= slope_sum[23:8];
-    end
+  always_ff @(posedge stage_clk[SLOPE]) begin
+    tx_high_square_q <= tx_high_square[10:0];
+    ty_high_square_q <= ty_high_square[10:0];
+    tx_low_square_q <= tx_low_square[11:0];
+    ty_low_square_q <= ty_low_square[11:0];
+    tx_cross_q <= tx_cross[11:0];
+    ty_cross_q <= ty_cross[11:0];
+  end
+
+  always_ff @(posedge stage_clk[SLOPE+1]) begin
+    slope_q <= slope_sum[23:8];
   end
 
   // pz, px, py and e
@@ -370,29 +402,30 @@ module vtp_intake (
   assign px_product = (28'(px_high_q) <<< 8) + 28'(px_low_q);
   assign py_product = (28'(py_high_q) <<< 8) + 28'(py_low_q);
 
-  always_ff @(posedge clk) begin
-    if (word_q[MOMENTUM-1]) begin
-      momentum_q <= quotient;
-      drop_high_q <= drop_high;
-      drop_low_q <= drop_low[23:8];
+  always_ff @(posedge stage_clk[MOMENTUM]) begin
+    momentum_q <= quotient;
+    drop_high_q <= drop_high;
+    drop_low_q <= drop_low[23:8];
+  end
+
+  always_ff @(posedge stage_clk[MOMENTUM+1]) begin
+    pz_q[MOMENTUM+1] <= pz_sum[24:9];
+    // e needs no clamp, because the step is zero below aq = 6888 and p is at most 608 above it
+    energy_q[MOMENTUM+1] <= momentum_q + 16'(step_q[MOMENTUM]);
+  end
+
+  for (genvar s = MOMENTUM + 2; s < LIST; s++) begin : g_momentum
+    always_ff @(posedge stage_clk[s]) begin
+      energy_q[s] <= energy_q[s-1];
+      pz_q[s] <= pz_q[s-1];
     end
-    if (word_q[MOMENTUM]) begin
-      pz_q[MOMENTUM+1] <= pz_sum[24:9];
-      // e needs no clamp, because the step is zero below aq = 6888 and p is at most 608 above it
-      energy_q[MOMENTUM+1] <= momentum_q + 16'(step_q[MOMENTUM]);
-    end
-    for (int s = MOMENTUM + 2; s < LIST; s++) begin
-      if (word_q[s-1]) begin
-        energy_q[s] <= energy_q[s-1];
-        pz_q[s] <= pz_q[s-1];
-      end
-    end
-    if (word_q[LIST-2]) begin
-      px_high_q <= px_high;
-      px_low_q <= px_low;
-      py_high_q <= py_high;
-      py_low_q <= py_low;
-    end
+  end
+
+  always_ff @(posedge stage_clk[LIST-1]) begin
+    px_high_q <= px_high;
+    px_low_q <= px_low;
+    py_high_q <= py_high;
+    py_low_q <= py_low;
   end
 
   // significance squared
@@ -445,30 +478,32 @@ module vtp_intake (
   assign sig_min = set_q[RADIUS+3] ? cuts1[15:0] : cuts0[15:0];
   assign s2 = (weighted_q[23:16] != 8'd0) ? 16'hffff : weighted_q[15:0];
 
-  always_ff @(posedge clk) begin
-    if (word_q[RADIUS-1]) begin
-      x_high_square_q <= x_high_square[14:0];
-      y_high_square_q <= y_high_square[14:0];
-      x_low_square_q <= x_low_square[15:0];
-      y_low_square_q <= y_low_square[15:0];
-      x_cross_q <= x_cross;
-      y_cross_q <= y_cross;
-    end
-    if (word_q[RADIUS]) begin
-      radius_q <= radius_sum[31:0];
-    end
-    if (word_q[RADIUS+1]) begin
-      weighted_high_q <= radius_q[31:16] * w_q[RADIUS+1];
-      weighted_low_q <= weighted_low[23:16];
-    end
-    if (word_q[RADIUS+2]) begin
-      weighted_q <= weighted_high_q + 24'(weighted_low_q);
-    end
-    if (word_q[RADIUS+3]) begin
-      s2_q <= s2;
-      sig_q <= (s2[15:12] != 4'd0) ? 8'hff : s2[11:4];
-      detached_q <= quality_ok_q[RADIUS+3] && (s2 >= sig_min);
-    end
+  always_ff @(posedge stage_clk[RADIUS]) begin
+    x_high_square_q <= x_high_square[14:0];
+    y_high_square_q <= y_high_square[14:0];
+    x_low_square_q <= x_low_square[15:0];
+    y_low_square_q <= y_low_square[15:0];
+    x_cross_q <= x_cross;
+    y_cross_q <= y_cross;
+  end
+
+  always_ff @(posedge stage_clk[RADIUS+1]) begin
+    radius_q <= radius_sum[31:0];
+  end
+
+  always_ff @(posedge stage_clk[RADIUS+2]) begin
+    weighted_high_q <= radius_q[31:16] * w_q[RADIUS+1];
+    weighted_low_q <= weighted_low[23:16];
+  end
+
+  always_ff @(posedge stage_clk[RADIUS+3]) begin
+    weighted_q <= weighted_high_q + 24'(weighted_low_q);
+  end
+
+  always_ff @(posedge stage_clk[RADIUS+4]) begin
+    s2_q <= s2;
+    sig_q <= (s2[15:12] != 4'd0) ? 8'hff : s2[11:4];
+    detached_q <= quality_ok_q[RADIUS+3] && (s2 >= sig_min);
   end
 
   // Each word is tagged with the acceptance parity at stage TAG, the edge
@@ -489,14 +524,13 @@ module vtp_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_q[TAG-1]) begin
-      tag_q[TAG] <= parity_q;
-    end
-    for (int s = TAG + 1; s < LIST; s++) begin
-      if (word_q[s-1]) begin
-        tag_q[s] <= tag_q[s-1];
-      end
+  always_ff @(posedge stage_clk[TAG]) begin
+    tag_q[TAG] <= parity_q;
+  end
+
+  for (genvar s = TAG + 1; s < LIST; s++) begin : g_tag
+    always_ff @(posedge stage_clk[s]) begin
+      tag_q[s] <= tag_q[s-1];
     end
   end
 
@@ -532,13 +566,14 @@ module vtp_intake (
   // The compares are made a stage early, against the list before the
   // previous word's insertion and against that word itself, and are then
   // moved to where that insertion put each entry.
-  always_ff @(posedge clk) begin
-    if (word_q[LIST-2]) begin
-      for (int i = 0; i < LIST_SIZE; i++) begin
-        entry_at_least_q[i] <= list_s2_q[i] >= s2;
-      end
-      previous_at_least_q <= s2_q >= s2;
+  always_ff @(posedge stage_clk[LIST-1]) begin
+    for (int i = 0; i < LIST_SIZE; i++) begin
+      entry_at_least_q[i] <= list_s2_q[i] >= s2;
     end
+    previous_at_least_q <= s2_q >= s2;
+  end
+
+  always_ff @(posedge clk) begin
     previous_above_q <= candidate ? above : '1;
   end
 
@@ -578,17 +613,32 @@ module vtp_intake (
 
   // A candidate that does not make the list sees every entry above it, so
   // each entry can load on its own compare and never waits for insert.
-  always_ff @(posedge clk) begin
-    if (candidate) begin
-      if (at_position[0]) begin
+  for (genvar i = 0; i < LIST_SIZE; i++) begin : g_list
+    logic load;
+    logic entry_clk;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    if (i == 0) begin : g_head
+      assign load = candidate & at_position[0];
+
+      always_ff @(posedge entry_clk) begin
         list_s2_q[0] <= s2_q;
         list_slot_q[0] <= new_slot;
       end
-      for (int i = 1; i < LIST_SIZE; i++) begin
+    end else begin : g_rest
+      assign load = candidate & (at_position[i] | ~above[i]);
+
+      always_ff @(posedge entry_clk) begin
         if (at_position[i]) begin
           list_s2_q[i] <= s2_q;
           list_slot_q[i] <= new_slot;
-        end else if (!above[i]) begin
+        end else begin
           list_s2_q[i] <= list_s2_q[i-1];
           list_slot_q[i] <= list_slot_q[i-1];
         end
@@ -609,12 +659,19 @@ module vtp_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (candidate) begin
-      ts_wr_addr <= {region, new_slot};
-      ts_wr_data <= {sig_q, energy_q[LIST-1], pz_q[LIST-1], py_product[27:12], px_product[27:12],
-                     ty_q[LIST-1], tx_q[LIST-1], y_q[LIST-1], x_q[LIST-1]};
-    end
+  logic candidate_clk;
+
+  vtp_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (candidate),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    ts_wr_addr <= {region, new_slot};
+    ts_wr_data <= {sig_q, energy_q[LIST-1], pz_q[LIST-1], py_product[27:12], px_product[27:12],
+                   ty_q[LIST-1], tx_q[LIST-1], y_q[LIST-1], x_q[LIST-1]};
   end
 
   // The list holds an event's ranks only until the next event's first word,
@@ -647,10 +704,11 @@ module vtp_intake (
     end
   end
 
+  always_ff @(posedge candidate_clk) begin
+    op_at_q <= at_position;
+  end
+
   always_ff @(posedge clk) begin
-    if (candidate) begin
-      op_at_q <= at_position;
-    end
     if (op_insert_q[LIST]) begin
       op_position_q[LIST+1] <= op_position;
     end
@@ -711,11 +769,18 @@ module vtp_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (order_last_q) begin
-      for (int r = 0; r < LIST_SIZE; r++) begin
-        rank_slot[5*r +: 5] <= order_slot_q[r];
-      end
+  logic table_clk;
+
+  vtp_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (order_last_q),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    for (int r = 0; r < LIST_SIZE; r++) begin
+      rank_slot[5*r +: 5] <= order_slot_q[r];
     end
   end
 

@@ -1,6 +1,7 @@
 module vtp_kinematics (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           kin_start,
   input  logic [2:0]     kin_region,
@@ -228,19 +229,26 @@ module vtp_kinematics (
   end
 
   // record buffer, held by the issued candidate until its sixth cycle
-  always_ff @(posedge clk) begin
-    if (read_wait2) begin
-      record_slot <= wait_slot;
-      xv          <= p0_rdata[11:0];
-      yv          <= p0_rdata[23:12];
-      zv          <= p0_rdata[39:24];
-      pxv         <= p0_rdata[85:72];
-      pyv         <= p0_rdata[99:86];
-      pzv         <= p0_rdata[113:100];
-      ev          <= p0_rdata[127:114];
-      pxv_abs     <= p0_rdata[85] ? 14'(-p0_rdata[85:72]) : p0_rdata[85:72];
-      pyv_abs     <= p0_rdata[99] ? 14'(-p0_rdata[99:86]) : p0_rdata[99:86];
-    end
+  logic record_clk;
+
+  vtp_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (read_wait2),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_slot <= wait_slot;
+    xv          <= p0_rdata[11:0];
+    yv          <= p0_rdata[23:12];
+    zv          <= p0_rdata[39:24];
+    pxv         <= p0_rdata[85:72];
+    pyv         <= p0_rdata[99:86];
+    pzv         <= p0_rdata[113:100];
+    ev          <= p0_rdata[127:114];
+    pxv_abs     <= p0_rdata[85] ? 14'(-p0_rdata[85:72]) : p0_rdata[85:72];
+    pyv_abs     <= p0_rdata[99] ? 14'(-p0_rdata[99:86]) : p0_rdata[99:86];
   end
 
   // a positive zv is below 2^15, and any other fails the cut anyway
@@ -341,41 +349,57 @@ module vtp_kinematics (
   assign q_from_a = 30'(term_a) + 30'(term_b[28:1]);
   assign q_from_b = 30'(term_b) + 30'(term_a[28:1]);
 
-  // each register is written in one phase and read within the next eight cycles
-  always_ff @(posedge clk) begin
-    if (phase == 3'd2) begin
-      m2_partial <= difference;
-      mcorr_ok   <= !mcorr_margin[32] && {mcorr_lhs, 1'b0} <= mcorr_rhs;
-    end
-    if (phase == 3'd3) begin
-      m2_signed <= m2_partial - 30'(product[0]) - 30'(product[1]);
-    end
-    if (phase == 3'd4) begin
-      mcorr_margin <= $signed({1'b0, mcorr_square}) - $signed({17'd0, m2});
-      window_ok    <= m2 >= m2_lo && m2 <= m2_hi;
-      term_a       <= difference_abs;
-      z_ok         <= zv > 16'sd0;
-      pz_ok        <= 16'(pzv) >= pz_min;
-      pass_slot    <= record_slot;
-    end
-    if (phase == 3'd5) begin
-      term_b <= difference_abs;
-    end
-    if (phase == 3'd6) begin
-      term_q       <= term_a >= term_b ? q_from_a : q_from_b;
-      term_ab      <= 30'(term_a) + 30'(term_b);
-      mcorr_square <= product[1][31:0];
-    end
-    if (phase == 3'd7) begin
-      mcorr_rhs <= 47'(product[0][31:0]) + {product[1][30:0], 16'd0};
-    end
-    if (phase == 3'd0) begin
-      dir_rhs <= 33'((45'(product[0][31:0]) + {product[1][28:0], 16'd0}) >> 12);
-    end
-    if (phase == 3'd1) begin
-      mcorr_lhs <= 46'(product[0][31:0]) + {product[1][29:0], 16'd0};
-      dir_ok    <= 33'(term_ab) <= dir_rhs;
-    end
+  // each register is written in one phase, on that phase's gate, and read within the next eight cycles
+  logic phase_clk [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_phase
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk[k])
+    );
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    m2_partial <= difference;
+    mcorr_ok   <= !mcorr_margin[32] && {mcorr_lhs, 1'b0} <= mcorr_rhs;
+  end
+
+  always_ff @(posedge phase_clk[3]) begin
+    m2_signed <= m2_partial - 30'(product[0]) - 30'(product[1]);
+  end
+
+  always_ff @(posedge phase_clk[4]) begin
+    mcorr_margin <= $signed({1'b0, mcorr_square}) - $signed({17'd0, m2});
+    window_ok    <= m2 >= m2_lo && m2 <= m2_hi;
+    term_a       <= difference_abs;
+    z_ok         <= zv > 16'sd0;
+    pz_ok        <= 16'(pzv) >= pz_min;
+    pass_slot    <= record_slot;
+  end
+
+  always_ff @(posedge phase_clk[5]) begin
+    term_b <= difference_abs;
+  end
+
+  always_ff @(posedge phase_clk[6]) begin
+    term_q       <= term_a >= term_b ? q_from_a : q_from_b;
+    term_ab      <= 30'(term_a) + 30'(term_b);
+    mcorr_square <= product[1][31:0];
+  end
+
+  always_ff @(posedge phase_clk[7]) begin
+    mcorr_rhs <= 47'(product[0][31:0]) + {product[1][30:0], 16'd0};
+  end
+
+  always_ff @(posedge phase_clk[0]) begin
+    dir_rhs <= 33'((45'(product[0][31:0]) + {product[1][28:0], 16'd0}) >> 12);
+  end
+
+  always_ff @(posedge phase_clk[1]) begin
+    mcorr_lhs <= 46'(product[0][31:0]) + {product[1][29:0], 16'd0};
+    dir_ok    <= 33'(term_ab) <= dir_rhs;
   end
 
   assign pass = z_ok && pz_ok && window_ok && dir_ok && mcorr_ok;
@@ -384,10 +408,19 @@ module vtp_kinematics (
   assign queue_push = phase == 3'd4 && slot_current;
   assign queue_tail = queue_head ^ (queue_count == 2'd1);
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_slot[queue_tail] <= record_slot;
-      queue_m2[queue_tail]   <= m2;
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic queue_clk;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_tail == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_slot[i] <= record_slot;
+      queue_m2[i]   <= m2;
     end
   end
 

@@ -3,6 +3,7 @@ module vtp_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [2:0]  bus_kind,
   input  logic [4:0]  bus_rank,
@@ -119,15 +120,22 @@ module vtp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (next_load) begin
-      next_x     <= cand_pos[11:0];
-      next_y     <= cand_pos[23:12];
-      next_z     <= cand_pos[39:24];
-      next_ranks <= cand_ranks;
-      next_score <= cand_score;
-      next_slot  <= load_slot;
-    end
+  logic next_clk;
+
+  vtp_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_x     <= cand_pos[11:0];
+    next_y     <= cand_pos[23:12];
+    next_z     <= cand_pos[39:24];
+    next_ranks <= cand_ranks;
+    next_score <= cand_score;
+    next_slot  <= load_slot;
   end
 
   // anchor
@@ -151,21 +159,42 @@ module vtp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // anchor_z changes only with a growth anchor, so it has a gate of its own
+  logic anchor_clk;
+  logic anchor_z_clk;
+
+  vtp_clock_gate u_anchor_gate (
+    .clk         (clk),
+    .enable      (pair_load | grow_swap),
+    .test_enable (scan_en),
+    .gated_clk   (anchor_clk)
+  );
+
+  vtp_clock_gate u_anchor_z_gate (
+    .clk         (clk),
+    .enable      (grow_swap & ~pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (anchor_z_clk)
+  );
+
+  always_ff @(posedge anchor_clk) begin
     if (pair_load) begin
       anchor_x   <= bus_track[15:0];
       anchor_y   <= bus_track[31:16];
       anchor_tx  <= bus_track[43:32];
       anchor_ty  <= bus_track[55:44];
       anchor_top <= bus_rank;
-    end else if (grow_swap) begin
+    end else begin
       anchor_x   <= {{4{next_x[11]}}, next_x};
       anchor_y   <= {{4{next_y[11]}}, next_y};
       anchor_tx  <= '0;
       anchor_ty  <= '0;
-      anchor_z   <= next_z;
       anchor_top <= phase[1] ? next_ranks[14:10] : next_ranks[9:5];
     end
+  end
+
+  always_ff @(posedge anchor_z_clk) begin
+    anchor_z <= next_z;
   end
 
   // anchors by pass parity
@@ -174,17 +203,44 @@ module vtp_lane #(
   logic [14:0] hist_ranks [2];
   logic [3:0]  hist_slot  [2];
 
-  always_ff @(posedge clk) begin
-    if (pair_load) begin
-      hist_track[bus_parity] <= bus_track;
-      hist_score[bus_parity] <= {2'b00, bus_sig};
-      hist_ranks[bus_parity] <= {10'd0, bus_rank};
-      hist_slot[bus_parity]  <= '0;
-    end else if (grow_swap) begin
-      hist_score[bus_parity] <= next_score;
-      hist_ranks[bus_parity] <= next_ranks;
-      hist_slot[bus_parity]  <= next_slot;
-    end
+  // one gate for each parity's track and one for its score, ranks and slot
+  logic hist_track_clk [2];
+  logic hist_key_clk   [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_hist
+    vtp_clock_gate u_track_gate (
+      .clk         (clk),
+      .enable      (pair_load && bus_parity == 1'(p)),
+      .test_enable (scan_en),
+      .gated_clk   (hist_track_clk[p])
+    );
+
+    vtp_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      ((pair_load || grow_swap) && bus_parity == 1'(p)),
+      .test_enable (scan_en),
+      .gated_clk   (hist_key_clk[p])
+    );
+  end
+
+  always_ff @(posedge hist_track_clk[0]) begin
+    hist_track[0] <= bus_track;
+  end
+
+  always_ff @(posedge hist_track_clk[1]) begin
+    hist_track[1] <= bus_track;
+  end
+
+  always_ff @(posedge hist_key_clk[0]) begin
+    hist_score[0] <= pair_load ? {2'b00, bus_sig} : next_score;
+    hist_ranks[0] <= pair_load ? {10'd0, bus_rank} : next_ranks;
+    hist_slot[0]  <= pair_load ? 4'd0 : next_slot;
+  end
+
+  always_ff @(posedge hist_key_clk[1]) begin
+    hist_score[1] <= pair_load ? {2'b00, bus_sig} : next_score;
+    hist_ranks[1] <= pair_load ? {10'd0, bus_rank} : next_ranks;
+    hist_slot[1]  <= pair_load ? 4'd0 : next_slot;
   end
 
   // L0: lane input
@@ -206,11 +262,18 @@ module vtp_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_kind != 3'd0) begin
-      l0_track <= bus_track;
-      l0_rank  <= bus_rank;
-    end
+  logic l0_clk;
+
+  vtp_clock_gate u_l0_gate (
+    .clk         (clk),
+    .enable      (bus_kind != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (l0_clk)
+  );
+
+  always_ff @(posedge l0_clk) begin
+    l0_track <= bus_track;
+    l0_rank  <= bus_rank;
   end
 
   // L1: differences
@@ -560,7 +623,15 @@ module vtp_lane #(
 
   for (genvar i = 0; i < LIST; i++) begin : g_entry
     logic        move;
+    logic        move_clk;
     logic [33:0] source;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (move),
+      .test_enable (scan_en),
+      .gated_clk   (move_clk)
+    );
 
     if (i == 0) begin : g_head
       assign source = incoming;
@@ -575,10 +646,8 @@ module vtp_lane #(
       assign move     = shift || (x4_valid && above[i]);
       assign entry[i] = value;
 
-      always_ff @(posedge clk) begin
-        if (move) begin
-          value <= source;
-        end
+      always_ff @(posedge move_clk) begin
+        value <= source;
       end
     end else begin : g_lower
       logic [18:0] key;
@@ -587,10 +656,8 @@ module vtp_lane #(
       assign move     = !phase[0] && (shift || (x4_valid && above[i]));
       assign entry[i] = {1'b0, key, 14'd0};
 
-      always_ff @(posedge clk) begin
-        if (move) begin
-          key <= source[32:14];
-        end
+      always_ff @(posedge move_clk) begin
+        key <= source[32:14];
       end
     end
   end

@@ -1,6 +1,7 @@
 module vtp_lane_record (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [2:0]    bus_kind,
   input  logic [4:0]    bus_rank,
@@ -39,24 +40,48 @@ module vtp_lane_record (
   logic [1:0]  first_bodies;
   logic [39:0] first_pos;
 
-  always_ff @(posedge clk) begin
-    if (bus_kind == REGEN_FIRST) begin
+  // the body count and position come only with a parent, so they have a gate of their own
+  logic first_load;
+  logic first_clk;
+  logic parent_clk;
+
+  assign first_load = bus_kind == REGEN_FIRST;
+
+  vtp_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load | parent_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  vtp_clock_gate u_parent_gate (
+    .clk         (clk),
+    .enable      (parent_load & ~first_load),
+    .test_enable (scan_en),
+    .gated_clk   (parent_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    if (first_load) begin
       first_px     <= bus_data[71:56];
       first_py     <= bus_data[87:72];
       first_pz     <= bus_data[103:88];
       first_e      <= bus_data[119:104];
       first_score  <= {2'b00, bus_data[127:120]};
       first_ranks  <= {10'd0, bus_rank};
-    end else if (parent_load) begin
+    end else begin
       first_px     <= {parent_high[85:72], 2'b00};
       first_py     <= {parent_high[99:86], 2'b00};
       first_pz     <= {parent_high[113:100], 2'b00};
       first_e      <= {parent_high[127:114], 2'b00};
       first_score  <= parent_high[71:62];
       first_ranks  <= parent_low[54:40];
-      first_bodies <= parent_high[61:60];
-      first_pos    <= parent_low[39:0];
     end
+  end
+
+  always_ff @(posedge parent_clk) begin
+    first_bodies <= parent_high[61:60];
+    first_pos    <= parent_low[39:0];
   end
 
   // second operand
@@ -79,15 +104,22 @@ module vtp_lane_record (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bus_kind == REGEN_SECOND || bus_kind == GROW_REC) begin
-      track_px   <= bus_data[71:56];
-      track_py   <= bus_data[87:72];
-      track_pz   <= bus_data[103:88];
-      track_e    <= bus_data[119:104];
-      track_sig  <= bus_data[127:120];
-      track_rank <= bus_rank;
-    end
+  logic track_clk;
+
+  vtp_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (bus_kind == REGEN_SECOND || bus_kind == GROW_REC),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    track_px   <= bus_data[71:56];
+    track_py   <= bus_data[87:72];
+    track_pz   <= bus_data[103:88];
+    track_e    <= bus_data[119:104];
+    track_sig  <= bus_data[127:120];
+    track_rank <= bus_rank;
   end
 
   // sums, ranks and body count

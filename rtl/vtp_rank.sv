@@ -3,6 +3,7 @@ module vtp_rank #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   grow,
 
   input  logic [LANES-1:0][33:0] tail,
@@ -47,11 +48,18 @@ module vtp_rank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain) begin
-      high <= first[33:4] > second[33:4] ? first : second;
-      low  <= first[33:4] > second[33:4] ? second : first;
-    end
+  logic drain_clk;
+
+  vtp_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    high <= first[33:4] > second[33:4] ? first : second;
+    low  <= first[33:4] > second[33:4] ? second : first;
   end
 
   // kept list, two insertions a cycle
@@ -66,6 +74,14 @@ module vtp_rank #(
 
   for (genvar i = 0; i < LIST; i++) begin : g_entry
     logic move;
+    logic move_clk;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (move),
+      .test_enable (scan_en),
+      .gated_clk   (move_clk)
+    );
 
     if (i == 0) begin : g_first
       assign entry_next[i] = pop ? '0 : (above_high[i] ? high : entry[i]);
@@ -110,10 +126,8 @@ module vtp_rank #(
       assign move          = pop || merge;
       assign entry[i]      = value;
 
-      always_ff @(posedge clk) begin
-        if (move) begin
-          value <= entry_next[i];
-        end
+      always_ff @(posedge move_clk) begin
+        value <= entry_next[i];
       end
     end else begin : g_lower
       logic [18:0] key;
@@ -124,10 +138,8 @@ module vtp_rank #(
       assign move          = !grow && (pop || merge);
       assign entry[i]      = {1'b0, key, 14'd0};
 
-      always_ff @(posedge clk) begin
-        if (move) begin
-          key <= entry_next[i][32:14];
-        end
+      always_ff @(posedge move_clk) begin
+        key <= entry_next[i][32:14];
       end
     end
   end

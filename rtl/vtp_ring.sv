@@ -1,6 +1,7 @@
 module vtp_ring (
   input  logic          ring_clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          ring_in,
   input  logic          ring_shift,
@@ -159,19 +160,37 @@ module vtp_ring (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (state == CAPTURE && capture_seen) begin
-      capture_hold <= counter_snapshot;
-    end
+  logic hold_clk;
+
+  vtp_clock_gate u_hold_gate (
+    .clk         (ring_clk),
+    .enable      (state == CAPTURE && capture_seen),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    capture_hold <= counter_snapshot;
   end
 
   // ring register
-  always_ff @(posedge ring_clk or negedge rst_n) begin
+  // The gate also opens in reset. A simulation that starts in reset sees no
+  // reset edge, and the ring would otherwise keep its start value.
+  logic ring_gated_clk;
+
+  vtp_clock_gate u_ring_gate (
+    .clk         (ring_clk),
+    .enable      (shift | commit | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ring_gated_clk)
+  );
+
+  always_ff @(posedge ring_gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ring <= {80'd0, CUTS_RESET};
     end else if (shift) begin
       ring <= {ring_in, ring[255:1]};
-    end else if (commit) begin
+    end else begin
       ring[255:176] <= capture_hold;
     end
   end

@@ -3,6 +3,7 @@ module vtp_sched #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         end_valid,
   input  logic [7:0]   end_tag,
@@ -161,15 +162,22 @@ module vtp_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (end_valid) begin
-      evt_tag       <= end_tag;
-      evt_words     <= end_words;
-      evt_truncated <= end_truncated;
-      evt_set       <= end_set;
-      evt_age       <= end_age;
-      evt_region    <= region + 3'd1;
-    end
+  logic report_clk;
+
+  vtp_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (end_valid),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    evt_tag       <= end_tag;
+    evt_words     <= end_words;
+    evt_truncated <= end_truncated;
+    evt_set       <= end_set;
+    evt_age       <= end_age;
+    evt_region    <= region + 3'd1;
   end
 
   // accepted event
@@ -203,10 +211,20 @@ module vtp_sched #(
     if (accept) begin
       event_set <= end_set;
     end
-    if (pending && since == 10'(TABLE_AT) && table_valid) begin
-      slot_table  <= rank_slot;
-      track_count <= kept;
-    end
+  end
+
+  logic table_clk;
+
+  vtp_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (pending && since == 10'(TABLE_AT) && table_valid),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    slot_table  <= rank_slot;
+    track_count <= kept;
   end
 
   // cuts of the event's set

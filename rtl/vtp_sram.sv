@@ -1,6 +1,7 @@
 module vtp_sram (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        p0_en,
   input  logic        p0_we,
@@ -47,13 +48,30 @@ module vtp_sram (
     read1_q <= p1_en & ~test_mode;
   end
 
-  always_ff @(posedge clk) begin
-    if (read0_q) begin
-      dout0_q <= dout0;
-    end
-    if (read1_q) begin
-      dout1_q <= dout1;
-    end
+  // read capture, each port on its own gate
+  logic read0_clk;
+  logic read1_clk;
+
+  vtp_clock_gate u_read0_gate (
+    .clk         (clk),
+    .enable      (read0_q),
+    .test_enable (scan_en),
+    .gated_clk   (read0_clk)
+  );
+
+  vtp_clock_gate u_read1_gate (
+    .clk         (clk),
+    .enable      (read1_q),
+    .test_enable (scan_en),
+    .gated_clk   (read1_clk)
+  );
+
+  always_ff @(posedge read0_clk) begin
+    dout0_q <= dout0;
+  end
+
+  always_ff @(posedge read1_clk) begin
+    dout1_q <= dout1;
   end
 
   assign p0_rdata = dout0_q;

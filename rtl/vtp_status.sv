@@ -1,6 +1,7 @@
 module vtp_status (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         evt_valid,
   input  logic         evt_accepted,
@@ -24,15 +25,24 @@ module vtp_status (
   logic        snapshot_taken;
   logic        take;
 
-  // event counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // event counters, on a gate that is also open in reset
+  logic count_clk;
+
+  vtp_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (evt_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_count     <= '0;
       accepted_count  <= '0;
       overrun_count   <= '0;
       malformed_count <= '0;
       lost_count      <= '0;
-    end else if (evt_valid) begin
+    end else begin
       event_count     <= event_count + 16'd1;
       accepted_count  <= accepted_count + 16'(evt_accepted);
       overrun_count   <= overrun_count + 16'(evt_overrun);
@@ -68,10 +78,17 @@ module vtp_status (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      counter_snapshot <= {lost_count, malformed_count, overrun_count, accepted_count, event_count};
-    end
+  logic snapshot_clk;
+
+  vtp_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    counter_snapshot <= {lost_count, malformed_count, overrun_count, accepted_count, event_count};
   end
 
 endmodule

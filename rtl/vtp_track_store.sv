@@ -1,6 +1,7 @@
 module vtp_track_store (
   input  logic         clk,
   input  logic         test_mode,
+  input  logic         scan_en,
 
   input  logic         wr_en,
   input  logic [7:0]   wr_addr,
@@ -16,6 +17,7 @@ module vtp_track_store (
     vtp_sram u_sram (
       .clk       (clk),
       .test_mode (test_mode),
+      .scan_en   (scan_en),
       .p0_en     (wr_en),
       .p0_we     (1'b1),
       .p0_wmask  (4'hf),

@@ -255,10 +255,10 @@ foreach band $bands {
     }
 }
 
-# scan flops in place of the plain ones, clock gates opened by scan_en
+# scan flops in place of the plain ones, clock gates already on scan_en
 source flow/lib/scan.tcl
 scan_replace_flops
-open_clock_gates
+check_clock_gates
 
 # pins: track input west beside the intake band, decisions east beside the
 # lane band, ring and test ports south, clock and reset under the middle

@@ -88,21 +88,25 @@ proc scan_replace_flops {} {
     puts "scan: $count flops replaced by their scan twins"
 }
 
-# Synthesis ties the test enable of each inferred clock gate low.
-proc open_clock_gates {} {
+# The RTL takes every clock gate's test enable from scan_en, so a gate on
+# another net is an error in the RTL or the synthesis, not something to rewire.
+proc check_clock_gates {} {
     global clock_gate_cell
     set enable [port_net scan_en]
     set count 0
+    set wrong {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
-        set pin [$inst findITerm SCE]
-        if {[$pin getNet] eq $enable} continue
-        set old [$pin getNet]
-        if {$old ne "NULL"} { $pin disconnect }
-        $pin connect $enable
         incr count
+        set net [[$inst findITerm SCE] getNet]
+        if {$net ne $enable} {
+            lappend wrong "[$inst getName] ([expr {$net eq "NULL" ? "open" : [$net getName]}])"
+        }
     }
-    puts "scan: $count clock gates opened by scan_en, [remove_idle_ties] idle tie cells removed"
+    if {[llength $wrong]} {
+        error "scan: [llength $wrong] of $count clock gates have SCE off scan_en: [join [lrange $wrong 0 4] {, }]"
+    }
+    puts "scan: $count clock gates, every one opened by scan_en"
 }
 
 # The port that a clock pin's tree starts from, through buffers, inverters

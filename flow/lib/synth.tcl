@@ -19,11 +19,16 @@ foreach cell $dont_use_cells {
 # read
 read_liberty -lib -overwrite $liberty
 read_liberty -lib -overwrite $sram_liberty
-set slang_args [list -j $threads --keep-hierarchy --top $design -D SYNTHESIS]
+set slang_args [list -j $threads --keep-hierarchy --top $design -D SYNTHESIS --blackboxed-module vtp_clock_gate]
 dict for {name value} $parameters {
     lappend slang_args -G $name=$value
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
+
+# The clock-gate wrapper is read as a black box and replaced by the kit's
+# integrated gate, whose latch and gate its RTL describes. Mapped from the
+# RTL, it would become a plain latch and an AND gate.
+read_verilog -overwrite flow/lib/clock_gate.v
 hierarchy -check -top $design
 chformal -remove
 delete {t:$print}
@@ -44,8 +49,7 @@ set units [split [string trim [tee -q -s result.string select -list-mod @units]]
 # left 3 to 5 ns of negative slack and Kogge-Stone gave 7% more cells
 synth -top $design -flatten -noabc -booth -extra-map +/choices/han-carlson.v
 
-# clock gates and flops
-clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
+# flops
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $liberty {*}$dont_use_args
@@ -76,8 +80,8 @@ close $file
 set file [open [lindex $sram_liberty 0]]
 regexp {\marea\s*:\s*([0-9.]+)} [read $file] -> macro_area
 close $file
-set lines [list [format "%-32s %8s %8s %8s %12s" unit cells flops macros cell_um2]]
-set total {0 0 0 0.0}
+set lines [list [format "%-32s %8s %8s %8s %8s %12s" unit cells flops gates macros cell_um2]]
+set total {0 0 0 0 0.0}
 foreach block [lrange [regexp -all -inline -indices {=== \S+ ===} $text] 0 end] {
     lassign $block start end
     set name [string range $text [expr {$start + 4}] [expr {$end - 4}]]
@@ -88,19 +92,21 @@ foreach block [lrange [regexp -all -inline -indices {=== \S+ ===} $text] 0 end] 
     }
     regexp {Chip area for module[^:]*:\s*([0-9.]+)} $body -> area
     set flops 0
+    set gates 0
     set macros 0
     foreach {- count cell} [regexp -all -line -inline {^\s*(\d+)\s+\S+\s+(\S+)\s*$} $body] {
         if {[regexp "^${std_prefix}s?e?df" $cell]} { incr flops $count }
+        if {$cell eq $clock_gate_cell} { incr gates $count }
         if {$cell eq $sram_master} { incr macros $count }
     }
     set area [expr {$area - $macros * $macro_area}]
     regsub {^\\} $name {} name
     regsub {^[^$]*\$[^.]*\.} $name {} name
-    lappend lines [format "%-32s %8d %8d %8d %12.1f" $name $cells $flops $macros $area]
-    lassign $total total_cells total_flops total_macros total_area
-    set total [list [incr total_cells $cells] [incr total_flops $flops] [incr total_macros $macros] [expr {$total_area + $area}]]
+    lappend lines [format "%-32s %8d %8d %8d %8d %12.1f" $name $cells $flops $gates $macros $area]
+    lassign $total total_cells total_flops total_gates total_macros total_area
+    set total [list [incr total_cells $cells] [incr total_flops $flops] [incr total_gates $gates] [incr total_macros $macros] [expr {$total_area + $area}]]
 }
-lappend lines [format "%-32s %8d %8d %8d %12.1f" total {*}$total]
+lappend lines [format "%-32s %8d %8d %8d %8d %12.1f" total {*}$total]
 set file [open $report_dir/synth_units.txt w]
 puts $file [join $lines \n]
 close $file
