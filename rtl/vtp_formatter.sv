@@ -161,8 +161,18 @@ module vtp_formatter (
     end
   end
 
+  // each entry and bank keeps its registers in its own generate block, on its own gate
   for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [10:0] due;
+    logic [7:0]  tag;
+    logic [2:0]  outcome;
+    logic        truncated;
+    logic        in_set;
+    logic        lost_before;
+    logic [5:0]  words;
+    logic [15:0] event_number;
+    logic [2:0]  region;
 
     vtp_clock_gate u_gate (
       .clk         (clk),
@@ -172,16 +182,26 @@ module vtp_formatter (
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_due[i]         <= timer + MATCH_DELAY - evt_age;
-      entry_tag[i]         <= evt_tag;
-      entry_outcome[i]     <= {evt_malformed, evt_overrun, evt_accepted};
-      entry_truncated[i]   <= evt_truncated;
-      entry_set[i]         <= evt_set;
-      entry_lost_before[i] <= lost_pending;
-      entry_words[i]       <= evt_words;
-      entry_event[i]       <= event_count;
-      entry_region[i]      <= evt_region;
+      due          <= timer + MATCH_DELAY - evt_age;
+      tag          <= evt_tag;
+      outcome      <= {evt_malformed, evt_overrun, evt_accepted};
+      truncated    <= evt_truncated;
+      in_set       <= evt_set;
+      lost_before  <= lost_pending;
+      words        <= evt_words;
+      event_number <= event_count;
+      region       <= evt_region;
     end
+
+    assign entry_due[i]         = due;
+    assign entry_tag[i]         = tag;
+    assign entry_outcome[i]     = outcome;
+    assign entry_truncated[i]   = truncated;
+    assign entry_set[i]         = in_set;
+    assign entry_lost_before[i] = lost_before;
+    assign entry_words[i]       = words;
+    assign entry_event[i]       = event_number;
+    assign entry_region[i]      = region;
   end
 
   // due entry, three edges ahead
@@ -233,7 +253,14 @@ module vtp_formatter (
   // The next accepted event can finish its kinematics before this one's
   // decision leaves, so results are kept in two banks by region parity.
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic bank_clk;
+    logic        bank_clk;
+    logic [31:0] mask;
+    logic [5:0]  passed;
+    logic [2:0]  trig;
+    logic [5:0]  kept;
+    logic [4:0]  pairs;
+    logic [3:0]  triplets;
+    logic [3:0]  quads;
 
     vtp_clock_gate u_gate (
       .clk         (clk),
@@ -243,14 +270,22 @@ module vtp_formatter (
     );
 
     always_ff @(posedge bank_clk) begin
-      results_mask[b]     <= kres_mask;
-      results_passed[b]   <= kres_passed;
-      results_trig[b]     <= kres_trig;
-      results_kept[b]     <= kres_kept;
-      results_pairs[b]    <= kres_pairs;
-      results_triplets[b] <= kres_triplets;
-      results_quads[b]    <= kres_quads;
+      mask     <= kres_mask;
+      passed   <= kres_passed;
+      trig     <= kres_trig;
+      kept     <= kres_kept;
+      pairs    <= kres_pairs;
+      triplets <= kres_triplets;
+      quads    <= kres_quads;
     end
+
+    assign results_mask[b]     = mask;
+    assign results_passed[b]   = passed;
+    assign results_trig[b]     = trig;
+    assign results_kept[b]     = kept;
+    assign results_pairs[b]    = pairs;
+    assign results_triplets[b] = triplets;
+    assign results_quads[b]    = quads;
   end
 
   // candidate words, read two edges ahead through port 1

@@ -258,7 +258,9 @@ module vtp_intake (
     .quo (quotient)
   );
 
-  // fields carried to the record
+  // Fields carried to the record. Each stage keeps its registers in its own
+  // generate block, because a register array written on several gated
+  // clocks is not mapped to flops by synthesis.
   logic signed [15:0] x_q [1:LIST-1];
   logic signed [15:0] y_q [1:LIST-1];
   logic signed [11:0] tx_q [1:LIST-1];
@@ -269,36 +271,71 @@ module vtp_intake (
   logic [15:0]        magnitude_q;
 
   always_ff @(posedge stage_clk[1]) begin
-    x_q[1] <= word_x;
-    y_q[1] <= word_y;
-    tx_q[1] <= word_tx;
-    ty_q[1] <= word_ty;
-    w_q[1] <= word_w;
-    quality_ok_q[1] <= quality_ok;
-    set_q[1] <= word_set;
     magnitude_q <= magnitude;
   end
 
-  for (genvar s = 2; s < LIST; s++) begin : g_position
-    always_ff @(posedge stage_clk[s]) begin
-      x_q[s] <= x_q[s-1];
-      y_q[s] <= y_q[s-1];
-      tx_q[s] <= tx_q[s-1];
-      ty_q[s] <= ty_q[s-1];
+  for (genvar s = 1; s < LIST; s++) begin : g_position
+    logic signed [15:0] x;
+    logic signed [15:0] y;
+    logic signed [11:0] tx;
+    logic signed [11:0] ty;
+
+    if (s == 1) begin : g_load
+      always_ff @(posedge stage_clk[s]) begin
+        x <= word_x;
+        y <= word_y;
+        tx <= word_tx;
+        ty <= word_ty;
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk[s]) begin
+        x <= x_q[s-1];
+        y <= y_q[s-1];
+        tx <= tx_q[s-1];
+        ty <= ty_q[s-1];
+      end
     end
+
+    assign x_q[s] = x;
+    assign y_q[s] = y;
+    assign tx_q[s] = tx;
+    assign ty_q[s] = ty;
   end
 
-  for (genvar s = 2; s <= RADIUS + 1; s++) begin : g_weight
-    always_ff @(posedge stage_clk[s]) begin
-      w_q[s] <= w_q[s-1];
+  for (genvar s = 1; s <= RADIUS + 1; s++) begin : g_weight
+    logic [7:0] w;
+
+    if (s == 1) begin : g_load
+      always_ff @(posedge stage_clk[s]) begin
+        w <= word_w;
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk[s]) begin
+        w <= w_q[s-1];
+      end
     end
+
+    assign w_q[s] = w;
   end
 
-  for (genvar s = 2; s <= RADIUS + 3; s++) begin : g_quality
-    always_ff @(posedge stage_clk[s]) begin
-      quality_ok_q[s] <= quality_ok_q[s-1];
-      set_q[s] <= set_q[s-1];
+  for (genvar s = 1; s <= RADIUS + 3; s++) begin : g_quality
+    logic ok;
+    logic in_set;
+
+    if (s == 1) begin : g_load
+      always_ff @(posedge stage_clk[s]) begin
+        ok <= quality_ok;
+        in_set <= word_set;
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk[s]) begin
+        ok <= quality_ok_q[s-1];
+        in_set <= set_q[s-1];
+      end
     end
+
+    assign quality_ok_q[s] = ok;
+    assign set_q[s] = in_set;
   end
 
   // pion energy step (609 * aq) >> 22, at most 4
@@ -307,14 +344,20 @@ module vtp_intake (
 
   assign step_product = magnitude_q * 10'd609;
 
-  always_ff @(posedge stage_clk[2]) begin
-    step_q[2] <= step_product[24:22];
-  end
+  for (genvar s = 2; s <= MOMENTUM; s++) begin : g_step
+    logic [2:0] step;
 
-  for (genvar s = 3; s <= MOMENTUM; s++) begin : g_step
-    always_ff @(posedge stage_clk[s]) begin
-      step_q[s] <= step_q[s-1];
+    if (s == 2) begin : g_load
+      always_ff @(posedge stage_clk[s]) begin
+        step <= step_product[24:22];
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk[s]) begin
+        step <= step_q[s-1];
+      end
     end
+
+    assign step_q[s] = step;
   end
 
   // Squares are taken from the two halves of each value, v = h * 2^k + l,
@@ -408,17 +451,25 @@ module vtp_intake (
     drop_low_q <= drop_low[23:8];
   end
 
-  always_ff @(posedge stage_clk[MOMENTUM+1]) begin
-    pz_q[MOMENTUM+1] <= pz_sum[24:9];
-    // e needs no clamp, because the step is zero below aq = 6888 and p is at most 608 above it
-    energy_q[MOMENTUM+1] <= momentum_q + 16'(step_q[MOMENTUM]);
-  end
+  for (genvar s = MOMENTUM + 1; s < LIST; s++) begin : g_momentum
+    logic [15:0] energy;
+    logic [15:0] pz;
 
-  for (genvar s = MOMENTUM + 2; s < LIST; s++) begin : g_momentum
-    always_ff @(posedge stage_clk[s]) begin
-      energy_q[s] <= energy_q[s-1];
-      pz_q[s] <= pz_q[s-1];
+    if (s == MOMENTUM + 1) begin : g_load
+      always_ff @(posedge stage_clk[s]) begin
+        pz <= pz_sum[24:9];
+        // e needs no clamp, because the step is zero below aq = 6888 and p is at most 608 above it
+        energy <= momentum_q + 16'(step_q[MOMENTUM]);
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk[s]) begin
+        energy <= energy_q[s-1];
+        pz <= pz_q[s-1];
+      end
     end
+
+    assign energy_q[s] = energy;
+    assign pz_q[s] = pz;
   end
 
   always_ff @(posedge stage_clk[LIST-1]) begin
@@ -524,14 +575,20 @@ module vtp_intake (
     end
   end
 
-  always_ff @(posedge stage_clk[TAG]) begin
-    tag_q[TAG] <= parity_q;
-  end
+  for (genvar s = TAG; s < LIST; s++) begin : g_tag
+    logic tag;
 
-  for (genvar s = TAG + 1; s < LIST; s++) begin : g_tag
-    always_ff @(posedge stage_clk[s]) begin
-      tag_q[s] <= tag_q[s-1];
+    if (s == TAG) begin : g_load
+      always_ff @(posedge stage_clk[s]) begin
+        tag <= parity_q;
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk[s]) begin
+        tag <= tag_q[s-1];
+      end
     end
+
+    assign tag_q[s] = tag;
   end
 
   // A second acceptance while a word tagged before the first still waits
@@ -614,8 +671,10 @@ module vtp_intake (
   // A candidate that does not make the list sees every entry above it, so
   // each entry can load on its own compare and never waits for insert.
   for (genvar i = 0; i < LIST_SIZE; i++) begin : g_list
-    logic load;
-    logic entry_clk;
+    logic        load;
+    logic        entry_clk;
+    logic [15:0] s2;
+    logic [4:0]  slot;
 
     vtp_clock_gate u_gate (
       .clk         (clk),
@@ -628,22 +687,25 @@ module vtp_intake (
       assign load = candidate & at_position[0];
 
       always_ff @(posedge entry_clk) begin
-        list_s2_q[0] <= s2_q;
-        list_slot_q[0] <= new_slot;
+        s2 <= s2_q;
+        slot <= new_slot;
       end
     end else begin : g_rest
       assign load = candidate & (at_position[i] | ~above[i]);
 
       always_ff @(posedge entry_clk) begin
         if (at_position[i]) begin
-          list_s2_q[i] <= s2_q;
-          list_slot_q[i] <= new_slot;
+          s2 <= s2_q;
+          slot <= new_slot;
         end else begin
-          list_s2_q[i] <= list_s2_q[i-1];
-          list_slot_q[i] <= list_slot_q[i-1];
+          s2 <= list_s2_q[i-1];
+          slot <= list_slot_q[i-1];
         end
       end
     end
+
+    assign list_s2_q[i] = s2;
+    assign list_slot_q[i] = slot;
   end
 
   // record write

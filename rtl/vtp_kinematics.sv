@@ -409,7 +409,9 @@ module vtp_kinematics (
   assign queue_tail = queue_head ^ (queue_count == 2'd1);
 
   for (genvar i = 0; i < 2; i++) begin : g_queue
-    logic queue_clk;
+    logic        queue_clk;
+    logic [4:0]  slot;
+    logic [15:0] value;
 
     vtp_clock_gate u_gate (
       .clk         (clk),
@@ -419,9 +421,12 @@ module vtp_kinematics (
     );
 
     always_ff @(posedge queue_clk) begin
-      queue_slot[i] <= record_slot;
-      queue_m2[i]   <= m2;
+      slot  <= record_slot;
+      value <= m2;
     end
+
+    assign queue_slot[i] = slot;
+    assign queue_m2[i]   = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -203,44 +203,44 @@ module vtp_lane #(
   logic [14:0] hist_ranks [2];
   logic [3:0]  hist_slot  [2];
 
-  // one gate for each parity's track and one for its score, ranks and slot
-  logic hist_track_clk [2];
-  logic hist_key_clk   [2];
-
+  // one gate for each parity's track and one for its score, ranks and slot,
+  // with the registers in the generate block of their parity
   for (genvar p = 0; p < 2; p++) begin : g_hist
+    logic        track_clk;
+    logic        key_clk;
+    logic [55:0] track;
+    logic [9:0]  score;
+    logic [14:0] ranks;
+    logic [3:0]  slot;
+
     vtp_clock_gate u_track_gate (
       .clk         (clk),
       .enable      (pair_load && bus_parity == 1'(p)),
       .test_enable (scan_en),
-      .gated_clk   (hist_track_clk[p])
+      .gated_clk   (track_clk)
     );
 
     vtp_clock_gate u_key_gate (
       .clk         (clk),
       .enable      ((pair_load || grow_swap) && bus_parity == 1'(p)),
       .test_enable (scan_en),
-      .gated_clk   (hist_key_clk[p])
+      .gated_clk   (key_clk)
     );
-  end
 
-  always_ff @(posedge hist_track_clk[0]) begin
-    hist_track[0] <= bus_track;
-  end
+    always_ff @(posedge track_clk) begin
+      track <= bus_track;
+    end
 
-  always_ff @(posedge hist_track_clk[1]) begin
-    hist_track[1] <= bus_track;
-  end
+    always_ff @(posedge key_clk) begin
+      score <= pair_load ? {2'b00, bus_sig} : next_score;
+      ranks <= pair_load ? {10'd0, bus_rank} : next_ranks;
+      slot  <= pair_load ? 4'd0 : next_slot;
+    end
 
-  always_ff @(posedge hist_key_clk[0]) begin
-    hist_score[0] <= pair_load ? {2'b00, bus_sig} : next_score;
-    hist_ranks[0] <= pair_load ? {10'd0, bus_rank} : next_ranks;
-    hist_slot[0]  <= pair_load ? 4'd0 : next_slot;
-  end
-
-  always_ff @(posedge hist_key_clk[1]) begin
-    hist_score[1] <= pair_load ? {2'b00, bus_sig} : next_score;
-    hist_ranks[1] <= pair_load ? {10'd0, bus_rank} : next_ranks;
-    hist_slot[1]  <= pair_load ? 4'd0 : next_slot;
+    assign hist_track[p] = track;
+    assign hist_score[p] = score;
+    assign hist_ranks[p] = ranks;
+    assign hist_slot[p]  = slot;
   end
 
   // L0: lane input
