@@ -63,20 +63,12 @@ Units
      - ``vtp_status``
      - Five counters and the core side of the capture.
 
-SRAMs and synchronisers sit behind ``vtp_sram``, ``vtp_sync`` and
-``vtp_reset_sync``. ``vtp_divider`` is the intake's pipelined divider for the
-momentum, and ``vtp_recip`` each lane's table reciprocal for the vertex
-position, which needs five stages where a divider would need sixteen. The
-number of lanes is the parameter ``LANES``.
-
-Clock gates are inserted by synthesis on every enabled register group of
-eight or more flops, as ``sky130_fd_sc_hd__sdlclkp_4`` cells (215 in run 02),
-and the scan step ties their test enable to ``scan_en``. The requirements
-ask for clock gates behind an RTL wrapper. A wrapper around the kit cell was
-tried in the cut-set registers, and the testbench then failed, because the
-cell's latch takes the enable's new value at the clock edge in Verilator's
-zero-delay simulation. The RTL therefore instantiates no clock gate, which
-is a listed departure.
+SRAMs, clock gates and synchronisers sit behind ``vtp_sram``,
+``vtp_clock_gate``, ``vtp_sync`` and ``vtp_reset_sync``. ``vtp_divider`` is
+the intake's pipelined divider for the momentum, and ``vtp_recip`` each
+lane's table reciprocal for the vertex position, which needs five stages
+where a divider would need sixteen. The number of lanes is the parameter
+``LANES``.
 
 Event schedule
 --------------
@@ -338,6 +330,99 @@ holds state across events has an asynchronous reset. The core's reset state
 is passed to the ring side through ``vtp_sync``, which holds ``ring_busy`` high
 while the core is in reset. Datapath pipeline
 registers have none, and their valid bits have one.
+
+Clock gating
+------------
+
+A register group that loads only on an enable is clocked through
+``vtp_clock_gate``, which synthesis replaces by the kit's integrated gate
+``sky130_fd_sc_hd__sdlclkp_4``. A latch that is transparent while the clock
+is low holds the enable or the test enable, and the gated clock is the clock
+and the latch. The enable must therefore settle before the rising edge, as
+the input of a register would. The test enable of every gate is ``scan_en``,
+so every gate is open during scan shift. With ``test_mode`` high and
+``scan_en`` low (capture), the gates follow their enables.
+
+Each gate drives registers of one unit instance that are placed together:
+one pipeline stage, one group of one lane, the read capture of one SRAM
+slice or one entry of a register array. No gate drives registers of two
+lanes or two SRAM slices. An array whose entries have gates of their own
+keeps each entry's registers in the entry's generate block, because
+synthesis maps no array that is written on several clocks to flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 26 12
+
+   * - Instance
+     - Registers
+     - Enable
+     - Gates
+   * - ``u_intake``
+     - input registers (105 flops), each pipeline stage (69 to 236), each
+       top-32 list entry (21), record write (167), rank table (160), end
+       report (28)
+     - ``trk_valid``, a word entering the stage, a candidate that moves or
+       lands in the entry, a candidate, ``order_last_q``, an event end
+     - 56
+   * - ``g_lane[i].u_lane``
+     - next anchor (69), anchor (61), ``anchor_z`` (16), track and key of
+       each parity (56, 29), ``l0_track`` and ``l0_rank`` (61), each sorted
+       list entry (34 or 19)
+     - ``next_load``, ``pair_load`` or ``grow_swap``, ``grow_swap`` alone,
+       either load on that parity, a stream item, the entry's ``move``
+     - 24 each
+   * - ``u_rank``
+     - ``high`` and ``low`` (68), each list entry (34 or 19)
+     - ``drain``, the entry's ``move``
+     - 17
+   * - ``u_record``
+     - first operand (89), parent's body count and position (42), second
+       operand (77)
+     - first or parent load, parent load alone, second operand on the bus
+     - 3
+   * - ``u_kinematics``
+     - record buffer (127), the registers of each of the eight phases (29
+       to 92), each write-back queue entry (21)
+     - ``read_wait2``, ``phase``, a push into the entry
+     - 11
+   * - ``u_formatter``
+     - each decision queue entry (50), each result bank (60), candidate
+       word state (15)
+     - allocation of the entry, ``kres_valid`` for the bank's region
+       parity, ``take_results``
+     - 11
+   * - ``u_sched``
+     - event report (30), slot table and kept count (166)
+     - ``end_valid``, the table load
+     - 2
+   * - ``u_config``
+     - holding register, ``cuts0``, ``cuts1`` (176 each)
+     - ``take``, a commit into that set
+     - 3
+   * - ``u_status``
+     - counters, snapshot (80 each)
+     - ``evt_valid``, ``take``
+     - 2
+   * - ``u_ring`` (``ring_clk``)
+     - ring (256), capture holding register (80)
+     - a shift or a commit, the capture
+     - 2
+   * - ``g_slice[i].u_sram``
+     - ``dout0_q``, ``dout1_q`` (32 each)
+     - ``read0_q``, ``read1_q``
+     - 2 each, where the data is used
+
+The synthesised netlist holds 213 gates. They drive 9,194 of the 15,381
+registers on ``clk`` (60%) and 336 of the 356 on ``ring_clk``. Registers that
+load in every cycle (the arithmetic stages of the lanes and the kinematics
+unit, the stream, the divider and the reciprocal) and the control state are
+clocked directly.
+
+The gates of the cut sets, the status counters and the ring, whose registers
+have an asynchronous reset, are also open while that reset is asserted. A
+simulation that starts in reset sees no reset edge, and these registers
+would otherwise keep their start values until their first enable.
 
 Crossings
 ---------

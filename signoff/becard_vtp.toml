@@ -33,7 +33,7 @@ reason = "the SRAM view limits address and mask slew to 0.04 ns, the last point 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and clock-gate test enables are added after global placement"
+reason = "scan flops are swapped in at the floorplan and their chains stitched after global placement; the clock gates take scan_en from the RTL"
 
 # The specification gives the scan ports budgets only at scan shift. In
 # operation they carry no data, and the SDC times them like the functional

@@ -43,7 +43,6 @@ Open (each is in signoff/pending with its figure):
 - correlation: the global routes read the long nets' capacitance 19% high at the median and setup 2.07 ns worse than sign-off;
 - global-route overflow: 290 units, 169 of them in the routing cells at the SRAM top edges, which the router counts although the met4 pins leave the macros straight upwards; the stage allows congestion for that reason;
 - size: 127,175 logic cells against 114,000 allowed and about 38,000 planned. Three lanes would give an event interval of 932 cycles, over the specification's 768, so `LANES` stays 4;
-- clock gates are inserted by synthesis (215 cells), not instantiated behind an RTL wrapper as the requirements ask, because the kit cell's latch fails the Verilator testbench (doc/plan.rst, Units);
 - synthesis is not repeatable byte for byte: runs 10 and 11 placed the same commit at +0.339 and +0.19 ns;
 - one control mutant (`u_record.grow_item` never reset) survives; doc/verification.rst gives what was found about it;
 - the sign-off IR drop is fed over all met5 pin shapes, so it shows little of a chip-level supply; the RTL match rests on random cycles for 684 of 48,158 compare points, and equivalence and RTL match compare with `scan_en` low only.
