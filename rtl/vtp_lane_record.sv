@@ -166,10 +166,20 @@ module vtp_lane_record (
 
   // record
   // a pair writes bytes 15:5 after its tracks and bytes 4:0 after the lane's extrapolation
+  logic record_clk;
+
+  vtp_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (pair_item | grow_item),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record[127:40] <= {ev, pzv, sat14(sum_py[16:2]), sat14(sum_px[16:2]), score, bodies, ranks};
+  end
+
   always_ff @(posedge clk) begin
-    if (pair_item || grow_item) begin
-      record[127:40] <= {ev, pzv, sat14(sum_py[16:2]), sat14(sum_px[16:2]), score, bodies, ranks};
-    end
     if (grow_item) begin
       record[39:0] <= first_pos;
     end else begin

@@ -173,23 +173,39 @@ module vtp_ring (
     capture_hold <= counter_snapshot;
   end
 
-  // ring register
-  // The gate also opens in reset. A simulation that starts in reset sees no
-  // reset edge, and the ring would otherwise keep its start value.
-  logic ring_gated_clk;
+  // Ring register: the cuts load only by shifting, the status field also by
+  // a capture. Both gates also open in reset, because a simulation that
+  // starts in reset sees no reset edge and the ring would keep its start value.
+  logic cuts_clk;
+  logic status_clk;
 
-  vtp_clock_gate u_ring_gate (
+  vtp_clock_gate u_cuts_gate (
+    .clk         (ring_clk),
+    .enable      (shift | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cuts_clk)
+  );
+
+  vtp_clock_gate u_status_gate (
     .clk         (ring_clk),
     .enable      (shift | commit | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (ring_gated_clk)
+    .gated_clk   (status_clk)
   );
 
-  always_ff @(posedge ring_gated_clk or negedge rst_n) begin
+  always_ff @(posedge cuts_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring <= {80'd0, CUTS_RESET};
+      ring[175:0] <= CUTS_RESET;
+    end else begin
+      ring[175:0] <= ring[176:1];
+    end
+  end
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring[255:176] <= 80'd0;
     end else if (shift) begin
-      ring <= {ring_in, ring[255:1]};
+      ring[255:176] <= {ring_in, ring[255:177]};
     end else begin
       ring[255:176] <= capture_hold;
     end
