@@ -337,8 +337,8 @@ Clock gating
 A register group that loads only on an enable is clocked through
 ``vtp_clock_gate``, which synthesis replaces by the kit's integrated gate
 ``sky130_fd_sc_hd__sdlclkp_4``. A latch that is transparent while the clock
-is low holds the enable or the test enable, and the gated clock is the clock
-and the latch. The enable must therefore settle before the rising edge, as
+is low holds the enable or the test enable, and the gated clock is the AND
+of the clock and the latch. The enable must therefore settle before the rising edge, as
 the input of a register would. The test enable of every gate is ``scan_en``,
 so every gate is open during scan shift. With ``test_mode`` high and
 ``scan_en`` low (capture), the gates follow their enables.
@@ -378,9 +378,10 @@ synthesis maps no array that is written on several clocks to flops.
      - 17
    * - ``u_record``
      - first operand (89), parent's body count and position (42), second
-       operand (77)
-     - first or parent load, parent load alone, second operand on the bus
-     - 3
+       operand (77), summed fields of the record (88)
+     - first or parent load, parent load alone, second operand on the bus,
+       ``pair_item`` or ``grow_item``
+     - 4
    * - ``u_kinematics``
      - record buffer (127), the registers of each of the eight phases (29
        to 92), each write-back queue entry (21)
@@ -405,15 +406,16 @@ synthesis maps no array that is written on several clocks to flops.
      - ``evt_valid``, ``take``
      - 2
    * - ``u_ring`` (``ring_clk``)
-     - ring (256), capture holding register (80)
-     - a shift or a commit, the capture
-     - 2
+     - cuts of the ring (176), status field of the ring (80), capture
+       holding register (80)
+     - ``shift``, ``shift`` or ``commit``, the capture
+     - 3
    * - ``g_slice[i].u_sram``
-     - ``dout0_q``, ``dout1_q`` (32 each)
+     - ``dout0_q``, ``dout1_q`` (up to 32 each)
      - ``read0_q``, ``read1_q``
-     - 2 each, where the data is used
+     - 10 in all, one for each port whose read data is used
 
-The synthesised netlist holds 213 gates. They drive 9,194 of the 15,381
+The synthesised netlist holds 215 gates. They drive 9,282 of the 15,381
 registers on ``clk`` (60%) and 336 of the 356 on ``ring_clk``. Registers that
 load in every cycle (the arithmetic stages of the lanes and the kinematics
 unit, the stream, the divider and the reciprocal) and the control state are
