@@ -80,9 +80,12 @@ take 9 s under the sign-off bench check.
 Mutants and coverage
 --------------------
 
-With the sign-off tool's default draw the bench catches 30 of 30 mutants over
-all modules and 19 of 20 in control logic; with ``--seed 2``, 28 of 30 and
-19 of 20. Line and branch coverage pass the 90% bar. The survivors are listed
+With the sign-off tool's default draw the bench catches 29 of 30 mutants over
+all modules and 19 of 20 in control logic. Before the clock gates were
+instantiated in the RTL the default draw gave 30 of 30 and 19 of 20, and
+``--seed 2`` gave 28 of 30 and 19 of 20; the draw follows the RTL's text, so
+the gated registers brought other mutants into it. ``--seed 2`` has not been
+run on the gated RTL. Line and branch coverage pass the 90% bar. The survivors are listed
 here with what was found about each. None was removed by changing the design.
 
 .. list-table::
@@ -91,7 +94,23 @@ here with what was found about each. None was removed by changing the design.
 
    * - Mutant
      - Finding
-   * - ``u_record.grow_item`` never reset (default draw)
+   * - ``g_lane[2].u_lane.g_hist[1].ranks[11]`` stuck at 1 (default draw)
+     - Bits 14:10 of an anchor's ranks are the triplet's third rank, which
+       enters the list key of a four-body test only as a tie-break below the
+       score. The regenerated record takes its ranks from the candidate
+       store, not from this register. The mutant can therefore only reorder
+       four-body candidates of equal score from lane 2's odd passes, and
+       the bench's cases hold no such tie where it acts. It needs a case
+       with such ties, which has not been added yet.
+   * - ``u_kinematics.busy`` never reset (default draw)
+     - After a core reset during the kinematics, every other state register
+       is clear, so the mutant ends the event at the next edge with a
+       ``kres_valid`` of region 0 and a zero mask. The formatter is reset at
+       the same time, and the first accepted event after the reset is in
+       region 0, so its own results overwrite that bank long before its
+       decision. Found by inspection, not proved and not simulated.
+   * - ``u_record.grow_item`` never reset (default draw before the clock
+       gates were instantiated in the RTL)
      - The mutant differs from the design only between a core reset's
        assertion and the next ``clk`` edge, since ``bus_kind``, from which
        the register is reloaded, is reset. Its one effect is an extra update

@@ -44,7 +44,7 @@ Open (each is in signoff/pending with its figure):
 - global-route overflow: 290 units, 169 of them in the routing cells at the SRAM top edges, which the router counts although the met4 pins leave the macros straight upwards; the stage allows congestion for that reason;
 - size: 127,175 logic cells against 114,000 allowed and about 38,000 planned. Three lanes would give an event interval of 932 cycles, over the specification's 768, so `LANES` stays 4;
 - synthesis is not repeatable byte for byte: runs 10 and 11 placed the same commit at +0.339 and +0.19 ns;
-- one control mutant (`u_record.grow_item` never reset) survives; doc/verification.rst gives what was found about it;
+- two mutants of the default draw survive (`g_lane[2].u_lane.g_hist[1].ranks[11]` stuck at 1, a tie-break bit that needs a case with tied four-body scores, and `u_kinematics.busy` never reset); doc/verification.rst gives what was found about them;
 - the sign-off IR drop is fed over all met5 pin shapes, so it shows little of a chip-level supply; the RTL match rests on random cycles for 684 of 48,158 compare points, and equivalence and RTL match compare with `scan_en` low only.
 
 ## Building and testing
