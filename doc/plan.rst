@@ -360,11 +360,13 @@ synthesis maps no array that is written on several clocks to flops.
      - Gates
    * - ``u_intake``
      - input registers (105 flops), each pipeline stage (69 to 236), each
-       top-32 list entry (21), record write (167), rank table (160), end
-       report (28)
+       top-32 list entry (21), write address and list position (40), write
+       data for each track-store slice (32), rank table (160), end report
+       (28)
      - ``trk_valid``, a word entering the stage, a candidate that moves or
-       lands in the entry, a candidate, ``order_last_q``, an event end
-     - 56
+       lands in the entry, a candidate, a candidate, ``order_last_q``, an
+       event end
+     - 60
    * - ``g_lane[i].u_lane``
      - next anchor (69), anchor (61), ``anchor_z`` (16), track and key of
        each parity (56, 29), ``l0_track`` and ``l0_rank`` (61), each sorted
@@ -415,7 +417,7 @@ synthesis maps no array that is written on several clocks to flops.
      - ``read0_q``, ``read1_q``
      - 10 in all, one for each port whose read data is used
 
-The synthesised netlist holds 215 gates. They drive 9,282 of the 15,381
+The synthesised netlist holds 219 gates. They drive 9,282 of the 15,381
 registers on ``clk`` (60%) and 336 of the 356 on ``ring_clk``. Registers that
 load in every cycle (the arithmetic stages of the lanes and the kinematics
 unit, the stream, the divider and the reciprocal) and the control state are

@@ -732,8 +732,27 @@ module vtp_intake (
 
   always_ff @(posedge candidate_clk) begin
     ts_wr_addr <= {region, new_slot};
-    ts_wr_data <= {sig_q, energy_q[LIST-1], pz_q[LIST-1], py_product[27:12], px_product[27:12],
-                   ty_q[LIST-1], tx_q[LIST-1], y_q[LIST-1], x_q[LIST-1]};
+  end
+
+  // the write data is placed under its track-store macro, so each slice has a gate of its own
+  logic [127:0] record_word;
+
+  assign record_word = {sig_q, energy_q[LIST-1], pz_q[LIST-1], py_product[27:12], px_product[27:12],
+                        ty_q[LIST-1], tx_q[LIST-1], y_q[LIST-1], x_q[LIST-1]};
+
+  for (genvar i = 0; i < 4; i++) begin : g_write
+    logic slice_clk;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (candidate),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      ts_wr_data[32*i +: 32] <= record_word[32*i +: 32];
+    end
   end
 
   // The list holds an event's ranks only until the next event's first word,
