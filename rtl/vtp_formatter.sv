@@ -1,6 +1,7 @@
 module vtp_formatter (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          evt_valid,
   input  logic          evt_accepted,
@@ -160,18 +161,47 @@ module vtp_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      entry_due[write_index]         <= timer + MATCH_DELAY - evt_age;
-      entry_tag[write_index]         <= evt_tag;
-      entry_outcome[write_index]     <= {evt_malformed, evt_overrun, evt_accepted};
-      entry_truncated[write_index]   <= evt_truncated;
-      entry_set[write_index]         <= evt_set;
-      entry_lost_before[write_index] <= lost_pending;
-      entry_words[write_index]       <= evt_words;
-      entry_event[write_index]       <= event_count;
-      entry_region[write_index]      <= evt_region;
+  // each entry and bank keeps its registers in its own generate block, on its own gate
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic        entry_clk;
+    logic [10:0] due;
+    logic [7:0]  tag;
+    logic [2:0]  outcome;
+    logic        truncated;
+    logic        in_set;
+    logic        lost_before;
+    logic [5:0]  words;
+    logic [15:0] event_number;
+    logic [2:0]  region;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc && write_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      due          <= timer + MATCH_DELAY - evt_age;
+      tag          <= evt_tag;
+      outcome      <= {evt_malformed, evt_overrun, evt_accepted};
+      truncated    <= evt_truncated;
+      in_set       <= evt_set;
+      lost_before  <= lost_pending;
+      words        <= evt_words;
+      event_number <= event_count;
+      region       <= evt_region;
     end
+
+    assign entry_due[i]         = due;
+    assign entry_tag[i]         = tag;
+    assign entry_outcome[i]     = outcome;
+    assign entry_truncated[i]   = truncated;
+    assign entry_set[i]         = in_set;
+    assign entry_lost_before[i] = lost_before;
+    assign entry_words[i]       = words;
+    assign entry_event[i]       = event_number;
+    assign entry_region[i]      = region;
   end
 
   // due entry, three edges ahead
@@ -222,16 +252,40 @@ module vtp_formatter (
 
   // The next accepted event can finish its kinematics before this one's
   // decision leaves, so results are kept in two banks by region parity.
-  always_ff @(posedge clk) begin
-    if (kres_valid) begin
-      results_mask[kres_region[0]]     <= kres_mask;
-      results_passed[kres_region[0]]   <= kres_passed;
-      results_trig[kres_region[0]]     <= kres_trig;
-      results_kept[kres_region[0]]     <= kres_kept;
-      results_pairs[kres_region[0]]    <= kres_pairs;
-      results_triplets[kres_region[0]] <= kres_triplets;
-      results_quads[kres_region[0]]    <= kres_quads;
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic        bank_clk;
+    logic [31:0] mask;
+    logic [5:0]  passed;
+    logic [2:0]  trig;
+    logic [5:0]  kept;
+    logic [4:0]  pairs;
+    logic [3:0]  triplets;
+    logic [3:0]  quads;
+
+    vtp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (kres_valid && kres_region[0] == 1'(b)),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      mask     <= kres_mask;
+      passed   <= kres_passed;
+      trig     <= kres_trig;
+      kept     <= kres_kept;
+      pairs    <= kres_pairs;
+      triplets <= kres_triplets;
+      quads    <= kres_quads;
     end
+
+    assign results_mask[b]     = mask;
+    assign results_passed[b]   = passed;
+    assign results_trig[b]     = trig;
+    assign results_kept[b]     = kept;
+    assign results_pairs[b]    = pairs;
+    assign results_triplets[b] = triplets;
+    assign results_quads[b]    = quads;
   end
 
   // candidate words, read two edges ahead through port 1
@@ -276,12 +330,19 @@ module vtp_formatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_results) begin
-      candidate_region <= entry_region[match1_index];
-      candidate_tag    <= entry_tag[match1_index];
-      candidate_event  <= entry_event[match1_index][3:0];
-    end
+  logic candidate_clk;
+
+  vtp_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (take_results),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_region <= entry_region[match1_index];
+    candidate_tag    <= entry_tag[match1_index];
+    candidate_event  <= entry_event[match1_index][3:0];
   end
 
   // output words
