@@ -51,6 +51,10 @@ synth -top $design -flatten -noabc -booth -extra-map +/choices/han-carlson.v
 
 # flops
 splitnets
+# splitnets adds its wires in the order of their addresses in memory, which
+# differs between runs and renumbers every later wire and cell. Sorting by
+# name makes the netlist repeat byte for byte.
+sort
 yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $liberty {*}$dont_use_args
 opt -purge
@@ -66,6 +70,7 @@ close $file
 # of negative slack before placement
 abc -script flow/lib/abc.script -liberty $liberty {*}$dont_use_args -constr $constr
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
 insbuf -buf $port_driver A X
