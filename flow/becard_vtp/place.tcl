@@ -21,6 +21,13 @@ unset_dont_touch [get_nets scan_en]
 source flow/lib/scan.tcl
 scan_enable_tree $scan_enable_fanout $scan_enable_buffer 0
 
+# Each synchroniser's stages stay wired flop to flop: timing-driven
+# placement buffered one of them once the estimate priced its wire at the
+# kit's RC.
+set sync_nets [get_nets -of_objects [get_pins -of_objects [get_cells $sync_first_stage] -filter "direction==output"]]
+if {![llength $sync_nets]} { error "place: no synchroniser first stages match $sync_first_stage" }
+set_dont_touch $sync_nets
+
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
