@@ -47,6 +47,10 @@ synth -top $design -flatten -noabc -booth -extra-map +/choices/han-carlson.v
 # clock gates and flops
 clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
 splitnets
+# splitnets adds its wires in the order of their addresses in memory, which
+# differs between runs and renumbers every later wire and cell. Sorting by
+# name makes the netlist repeat byte for byte.
+sort
 yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $liberty {*}$dont_use_args
 opt -purge
@@ -62,6 +66,7 @@ close $file
 # of negative slack before placement
 abc -script flow/lib/abc.script -liberty $liberty {*}$dont_use_args -constr $constr
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
 insbuf -buf $port_driver A X
