@@ -149,3 +149,13 @@ last whole sign-off run, as ``signoff run --record`` wrote them.
      - 132,680
      - 0.89
      - 11-first-route.rst
+   * - 12
+     - placement, twice from one netlist
+     - +0.71
+     - 0
+     - 0.05
+     - not routed
+     - not routed
+     - 133,950
+     - 0.90
+     - 12-repeatable-builds.rst

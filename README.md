@@ -44,7 +44,6 @@ Open (each is in signoff/pending with its figure):
 - global-route overflow: 290 units, 169 of them in the routing cells at the SRAM top edges, which the router counts although the met4 pins leave the macros straight upwards; the stage allows congestion for that reason;
 - size: 127,175 logic cells against 114,000 allowed and about 38,000 planned. Three lanes would give an event interval of 932 cycles, over the specification's 768, so `LANES` stays 4;
 - clock gates are inserted by synthesis (215 cells), not instantiated behind an RTL wrapper as the requirements ask, because the kit cell's latch fails the Verilator testbench (doc/plan.rst, Units);
-- synthesis is not repeatable byte for byte: runs 10 and 11 placed the same commit at +0.339 and +0.19 ns;
 - one control mutant (`u_record.grow_item` never reset) survives; doc/verification.rst gives what was found about it;
 - the sign-off IR drop is fed over all met5 pin shapes, so it shows little of a chip-level supply; the RTL match rests on random cycles for 684 of 48,158 compare points, and equivalence and RTL match compare with `scan_en` low only.
 
@@ -65,7 +64,7 @@ The test command is `make ci`. It builds the kit set-up, then runs the model's s
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make picture`, `make final-picture` | layout pictures of the placed and the final design |
 
-The flow's thread count is `THREADS` (8 by default); runs repeat exactly at a fixed count. Detailed routing takes about an hour with 14 threads, and the whole sign-off run about 40 minutes with 11.
+The flow's thread count is `THREADS` (8 by default). At 4 threads synthesis, the floorplan and placement repeat byte for byte (runs/12-repeatable-builds.rst); other thread counts and the later stages have not been compared. Detailed routing takes about an hour with 14 threads, and the whole sign-off run about 40 minutes with 11.
 
 Tools: the installed `signoff` command is the project's sign-off and is required; OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, Python 3, KLayout, and the sky130A kit in `$PDK_ROOT`. Nothing else is fetched.
 
