@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan place cts grt route eco final picture final-picture ir-estimate check-floorplan signoff-early \
 	gds views signoff correlation stage-margins check-final \
-	model-test cases bench mutants reset-x sram-select scan-shift ci clean-flow FORCE
+	model-test cases bench mutants mutant-proof reset-x sram-select scan-shift ci clean-flow FORCE
 
 BLOCK := becard_vtp
 BUILD := build/$(BLOCK)
@@ -274,6 +274,10 @@ bench:
 
 mutants:
 	signoff run signoff/$(BLOCK).toml --only coverage,mutants --out build/signoff/mutants -j $(THREADS)
+
+# the surviving mutant changes no output (SymbiYosys), outside CI
+mutant-proof: $(KIT)/done
+	KIT_DIR=$(KIT) bash tests/formal/run.sh
 
 # four-state simulation from reset (Icarus)
 reset-x:

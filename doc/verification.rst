@@ -92,18 +92,28 @@ here with what was found about each. None was removed by changing the design.
    * - Mutant
      - Finding
    * - ``u_record.grow_item`` never reset (default draw)
-     - The mutant differs from the design only between a core reset's
-       assertion and the next ``clk`` edge, since ``bus_kind``, from which
-       the register is reloaded, is reset. Its one effect is an extra update
-       of ``record`` at that edge. ``record`` reaches the outputs only through
-       candidate-store writes, whose enable and the scheduler are cleared by
-       the same reset. Bits 39:0 are rewritten on every edge, and every later
-       write of bits 127:40 follows a pair or growth edge that rewrites them
-       all. A case with a core reset on every cycle of both growth
-       regeneration windows of 102 events, each followed by a checked event,
-       passed on the mutant; a monitor counted 13 resets with ``grow_item``
-       high, 13 stale records rewritten and no stale record written. The
-       argument is by inspection and simulation, not a proof.
+     - Proved to change no output (``make mutant-proof``). The mutant
+       differs from the design only when a core reset is asserted while
+       ``grow_item`` is high, and then only by one extra update of ``record``
+       at the next ``clk`` edge. ``record`` reaches nothing but the data of
+       the lanes' writes through candidate-store port 0, and a write changes
+       only its masked bytes. The proof shows by induction over 12 cycles
+       that a copy of the record unit with this mutation, fed like
+       ``u_record``, gives the same bytes in every such write, with the reset
+       and every other input free, from a start with all registers at zero.
+       It proves with it lemmas on the scheduler's steps and on the ranking
+       list, whose filled entries form one block, so that a regeneration
+       write is enabled exactly when its entry is filled and has updated
+       ``record``. The intake, both stores, the lanes, the kinematics unit,
+       the formatter and the control units are cut to free inputs. The proof
+       assumes only that a lane's tail in the pair phase holds nothing but
+       its key, which a second proof shows on ``vtp_lane``. Resets are
+       modelled cycle by cycle, so a reset pulse that starts and ends
+       between two ``clk`` edges, which only the test-mode bypass can pass,
+       is not covered. The same model, given one reset and one event, finds
+       a changed write at cycle 375 for a copy with ``grow_item`` stuck at 1,
+       a mutant that changes the writes. ``make mutant-proof`` takes about a
+       minute and is not part of CI.
    * - A growth-anchor read one cycle later (seed 2)
      - Moves the read within the same pass; only internal timing changes.
        Not proved.

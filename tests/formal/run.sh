@@ -1,0 +1,112 @@
+#!/bin/bash
+# Proves that the mutant "u_record.grow_item never reset" changes no
+# candidate-store write, and so no output (SymbiYosys), and that the same
+# model finds the difference of a mutant that does change the writes.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+work=${FORMAL_DIR:-build/formal}
+kit=${KIT_DIR:-build/kit}
+root=$PWD
+mkdir -p "$work"
+files=$(jq -r '.files[]' design.json)
+sram_lib=$kit/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+test -f "$sram_lib" || { echo "missing $sram_lib: run make kit"; exit 1; }
+
+file_list() {
+  for file in "$@"; do
+    echo "$root/$file"
+  done
+}
+
+# lane tail in the pair phase, which the record proof assumes
+cat > "$work/lane_tail.sby" <<SBY
+[options]
+mode prove
+timeout 600
+
+[engines]
+abc pdr
+
+[script]
+read_slang --keep-hierarchy --top vtp_lane vtp_recip.sv vtp_lane.sv lane_tail.sv
+hierarchy -top vtp_lane
+cutpoint vtp_lane/w:x4_entry vtp_lane/w:x4_valid
+flatten
+setundef -anyseq
+
+[files]
+$(file_list rtl/vtp_recip.sv rtl/vtp_lane.sv tests/formal/lane_tail.sv)
+SBY
+
+# The design with a second record unit whose grow_item is changed as given.
+# Units with no path to the record or to the port 0 write controls are cut
+# to free inputs, and every register starts at zero.
+record_task() {
+  local name=$1
+  local options=$2
+  local engine=$3
+  local mutation=$4
+  local extra=${5:-}
+  cat > "$work/$name.sby" <<SBY
+[options]
+$options
+
+[engines]
+$engine
+
+[script]
+read_liberty -lib $root/$sram_lib
+read_slang --top becard_vtp $(for file in $files; do basename "$file"; done | tr '\n' ' ') grow_item_shadow.sv ${extra:+$(basename "$extra")}
+hierarchy -top becard_vtp
+cd becard_vtp
+connect -assert -port \$driver\$u_shadow.u_mutant.grow_item \\ALOAD \\u_shadow.u_mutant.rst_n
+$mutation
+cd
+chformal -remove becard_vtp/t:\$check becard_vtp/a:src=grow_item_shadow* %d ${extra:+becard_vtp/a:src=$(basename "$extra" .sv)* %d}
+cutpoint becard_vtp/c:*u_intake.* becard_vtp/c:*u_track_store.* becard_vtp/c:*u_cand_store.* becard_vtp/c:*u_kinematics.* becard_vtp/c:*u_formatter.* becard_vtp/c:*u_config.* becard_vtp/c:*u_ring.* becard_vtp/c:*u_status.* becard_vtp/c:*g_lane*
+setundef -anyseq
+setundef -zero -init
+
+[files]
+$(file_list $files tests/formal/grow_item_shadow.sv $extra)
+SBY
+}
+
+# the surviving mutant, by induction over 12 cycles
+record_task grow_item_reset "mode prove
+depth 12
+timeout 1800" "smtbmc yices" \
+  "connect -port \$driver\$u_shadow.u_mutant.grow_item \\ALOAD 1'1"
+
+# A mutant that changes the writes, which the same model must refute. Its
+# first changed write comes about 370 cycles after a reset, too deep for an
+# open search, so one reset and one event are given (stuck_scenario.sv).
+# The witness cannot be replayed over the cut units, so only the engine's
+# verdict is kept.
+record_task grow_item_stuck "mode bmc
+depth 400
+timeout 1800
+aigsmt none" "abc bmc3" \
+  "connect -port \$driver\$u_shadow.u_mutant.grow_item \\ALOAD 1'1
+connect -port \$driver\$u_shadow.u_mutant.grow_item \\D 1'1" \
+  tests/formal/stuck_scenario.sv
+
+# task and the status it must end with
+status=0
+for task in lane_tail:PASS grow_item_reset:PASS grow_item_stuck:FAIL; do
+  name=${task%%:*}
+  want=${task##*:}
+  rm -rf "${work:?}/$name"
+  ( cd "$work" && sby -f "$name.sby" > "$name.log" 2>&1 ) || true
+  got=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$work/$name.log" | tail -1)
+  echo "$name: ${got:-no result} (expected $want)"
+  [ "$got" = "$want" ] || status=1
+done
+
+if [ $status -eq 0 ]; then
+  echo "MUTANT_PROOF PASS"
+else
+  echo "MUTANT_PROOF FAIL"
+fi
+exit $status

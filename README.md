@@ -44,7 +44,7 @@ Open (each is in signoff/pending with its figure):
 - global-route overflow: 290 units, 169 of them in the routing cells at the SRAM top edges, which the router counts although the met4 pins leave the macros straight upwards; the stage allows congestion for that reason;
 - size: 127,175 logic cells against 114,000 allowed and about 38,000 planned. Three lanes would give an event interval of 932 cycles, over the specification's 768, so `LANES` stays 4;
 - clock gates are inserted by synthesis (215 cells), not instantiated behind an RTL wrapper as the requirements ask, because the kit cell's latch fails the Verilator testbench (doc/plan.rst, Units);
-- one control mutant (`u_record.grow_item` never reset) survives; doc/verification.rst gives what was found about it;
+- one control mutant (`u_record.grow_item` never reset) survives the bench; `make mutant-proof` proves that it changes no output (doc/verification.rst);
 - the sign-off IR drop is fed over all met5 pin shapes, so it shows little of a chip-level supply; the RTL match rests on random cycles for 684 of 48,158 compare points, and equivalence and RTL match compare with `scan_en` low only.
 
 ## Building and testing
@@ -60,13 +60,14 @@ The test command is `make ci`. It builds the kit set-up, then runs the model's s
 | `make scan-shift` | shift simulation through every chain of the final netlist |
 | `make correlation`, `stage-margins`, `check-final` | requirement 4, requirement 5, and the final utilisation, outline, clock spread and insertion delay |
 | `make bench`, `make mutants` | sign-off checks of the testbench |
+| `make mutant-proof` | proof that the surviving mutant changes no output (SymbiYosys, outside CI) |
 | `make reset-x`, `make sram-select` | four-state simulation from reset; SRAM chip selects held inactive in test mode |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make picture`, `make final-picture` | layout pictures of the placed and the final design |
 
 The flow's thread count is `THREADS` (8 by default). At 4 threads synthesis, the floorplan and placement repeat byte for byte (runs/12-repeatable-builds.rst); other thread counts and the later stages have not been compared. Detailed routing takes about an hour with 14 threads, and the whole sign-off run about 40 minutes with 11.
 
-Tools: the installed `signoff` command is the project's sign-off and is required; OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, Python 3, KLayout, and the sky130A kit in `$PDK_ROOT`. Nothing else is fetched.
+Tools: the installed `signoff` command is the project's sign-off and is required; OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, Python 3, KLayout, SymbiYosys with Yices (for `make mutant-proof`), and the sky130A kit in `$PDK_ROOT`. Nothing else is fetched.
 
 ## Layout of the repository
 
