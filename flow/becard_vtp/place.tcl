@@ -23,7 +23,7 @@ scan_enable_tree $scan_enable_fanout $scan_enable_buffer 0
 
 # Each synchroniser's stages stay wired flop to flop: timing-driven
 # placement buffered one of them once the estimate priced its wire at the
-# kit's RC.
+# kit's RC. The nets are opened only for the scan stitching.
 set sync_nets [get_nets -of_objects [get_pins -of_objects [get_cells $sync_first_stage] -filter "direction==output"]]
 if {![llength $sync_nets]} { error "place: no synchroniser first stages match $sync_first_stage" }
 set_dont_touch $sync_nets
@@ -60,7 +60,9 @@ foreach inst [$block getInsts] {
 }
 
 # scan chains and the scan_en tree by location
+unset_dont_touch $sync_nets
 scan_stitch_chains $scan_chains $sync_first_stage $report_dir/scan_chains.txt
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $sync_first_stage] -filter "direction==output"]]
 scan_enable_tree $scan_enable_fanout $scan_enable_buffer 1
 estimate_parasitics -placement
 save_stage 3_1_global
