@@ -281,3 +281,106 @@ findings, and the fixes now in the specification, are below.
      - minor
      - Derived in the plan from the first synthesis and placement.
      - Placement run record; IR-drop estimate at placement.
+
+Review of the clock gates and the capture floorplan
+---------------------------------------------------
+
+The clock-gating plan and the floorplan change that puts every SRAM capture
+register beside its pins were reviewed the same way, by a reviewer who had
+only the requirements and the changed text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CR-1
+     - A sorted-list entry gated by its own ``move``, which comes from a
+       compare against the gated entries. After the tree the entries are
+       clocked about 0.85 ns after the gate's latch closes, so the loop has
+       about 1.7 ns less than placement shows with ideal clocks.
+     - serious
+     - The clock-tree stage times the gate enables with the built tree and
+       repairs them at its own margin, and the ECO stage again on the
+       extracted wires. A loop entry that still misses is clocked ungated
+       with a hold mux.
+     - Run 15, clock-tree and sign-off setup on the ``GATE`` pins of
+       ``u_rank`` and the lanes.
+   * - CR-2
+     - Ungated stream register into a lane register behind a gate. The gate
+       and its buffers put the gated leaves 0.24 to 0.37 ns after the
+       ungated ones at ff, and hold misses on up to 924 endpoints, in shift
+       mode too.
+     - serious
+     - The tree builder balances the latency of the gated subtrees with
+       delay buffers. Hold is repaired at both corners after the tree, after
+       global routing and in the ECO stage on the extracted wires.
+     - Run 15, hold at ss and ff in both modes.
+   * - CR-3
+     - A gate's registers follow their loads: the two cut sets feed the
+       intake, all lanes and the kinematics unit, and spread over about
+       1 mm, so their gated subtree is as deep as the main tree.
+     - minor
+     - Not fixed. The spread of each gated group is reported at placement.
+     - Listed as open.
+   * - CR-4
+     - The kit's gate model closes its latch one delta after the clock
+       rises. In a zero-delay simulation of the netlist an enable that rises
+       at edge k loads its registers at k.
+     - serious
+     - The wrapper's RTL body is a latch that is open while the clock is low
+       and holds ``enable | test_enable``, and ``scan_en`` is a port of the
+       wrapper in the RTL. The netlists are simulated by the sign-off
+       command's gate-level check.
+     - Run 15, gate-level simulation of the synthesised and final netlists.
+   * - CR-5
+     - Gates that open in reset serve a simulation that starts in reset. A
+       gated group with a synchronous reset would never load it while its
+       gate is closed.
+     - minor
+     - No gated group has a synchronous reset; the groups with an
+       asynchronous reset (cut sets, status counters, ring) open their gates
+       in reset.
+     - RTL read for every ``always_ff`` on a gated clock; bench runs of each
+       reset alone.
+   * - CR-6
+     - A capture register fixed in place and then resized overlaps its
+       neighbour, and fixed cells cannot be legalised.
+     - serious
+     - The registers are placed after the taps and are fixed only through
+       global placement. They are then released, resized and legalised like
+       any other cell.
+     - Run 14 (placement check failed with 17 overlaps before the release);
+       run 15, legal placement.
+   * - CR-7
+     - The gate of a strip group and its enable register are placed outside
+       the strip, so the gated net crosses the macro row.
+     - minor
+     - Each candidate-store slice has its own gate, and the strip opens after
+       global placement for the clock buffers.
+     - Run 15, clock-tree latency of the strip registers.
+   * - CR-8
+     - The top edges have 34 met4 pins each, and cells may sit 1.7 um from
+       them.
+     - minor
+     - Not changed; the router found no fault along the top edges in run 11.
+     - Run 15, router violations by edge.
+   * - CR-9
+     - Only candidate-store port 1 was to be placed by hand, while track-store
+       port 1 fans out to every lane.
+     - serious
+     - Every loaded SRAM data output has its capture register placed beside
+       it (299 registers), and the floorplan check holds all 512 outputs
+       within the macro's 27.56 fF on the placement's estimate.
+     - Check on run 11's placement: 48 over, worst 47.1 fF; run 14: worst
+       4.5 fF.
+   * - CR-10
+     - Figures: 70 port-0 pins and ``addr1[7:4]`` on the bottom edge, a
+       macro row of 2,083.34 um, not 2,087 um.
+     - minor
+     - Corrected in the plan.
+     - None needed.

@@ -485,7 +485,7 @@ cell area divided by 0.46, at 1.6:1, wider east-west. It is now fixed at
 utilisation against it both by the sizing rule and over the rows that are
 left once the clearances below the macro rows are taken out. A macro row is
 four macros, two end channels of 15.18 um and three inner channels of
-44.62 um, 2,087 um in all.
+44.62 um, 2,083.34 um in all.
 
 The inner channels carry the side pins of two macros each, the nets that
 cross the macro row and, in the middle channel of the track-store row, the
@@ -518,7 +518,7 @@ channel is under a hard placement blockage, and soft blockages keep cells
 10 um back from the channel mouths.
 
 Below each macro row the rows end 6 um short of the macros, and the met4
-straps 5 um short, so that the 74 port-0 pins of each macro can drop and
+straps 5 um short, so that the 74 bottom-edge pins of each macro (70 of port 0 and ``addr1[7:4]``) can drop and
 turn. In run 11 the router's last shorts lay along the track store's bottom
 edge, where the straps ended 0.3 um below the pins and the first row of
 cells began 1.9 um below them.

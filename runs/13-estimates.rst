@@ -1,10 +1,11 @@
 Run 13: wire estimates set to the extraction
 ============================================
 
-Run 13 is not a new layout. Run 11's placed, clock-tree and global-route
-databases were timed again with the layer RC of the corrected kit set-up
-and compared with run 11's sign-off extraction (ss_100C_1v60 with the
-maximum rules and ff_n40C_1v95 with the minimum rules). Run 11 read the
+Run 13 made no new routed layout. Run 11's placed, clock-tree and
+global-route databases were timed again with the layer RC of the corrected
+kit set-up and compared with run 11's sign-off extraction (ss_100C_1v60
+with the maximum rules and ff_n40C_1v95 with the minimum rules), and the
+placement stage was run again from run 11's floorplan. Run 11 read the
 global routes 2.07 ns worse than sign-off and 19% high in wire capacitance
 at the median of its 5,833 nets over 200 um, while its placement read the
 same nets at a third of their extracted capacitance.
@@ -29,8 +30,10 @@ of a minimum-width wire between full layers below and above with a
 neighbour two tracks away. With the minimum rules the model is within 6%.
 No single neighbour spacing or plate assumption of the tables fits both
 corners, so the model is now scaled per layer and corner by the measured
-ratio. Resistance was fitted the same way and agrees within 16%, so it is
-unchanged.
+ratio. The estimate gives vias no capacitance, so the fit leaves them out
+and the layer values take them in. With a term for each via and each pin
+the fit gives 0.27 fF a via and layer values 3% to 10% lower. Resistance
+was fitted the same way and agrees within 16%, so it is unchanged.
 
 The global route differs from the routes in two ways. It puts wire on met3
 and met4 that the router lays on met1 and met2, and the estimate adds a
@@ -218,6 +221,51 @@ routed). The capacitance target of requirement 4 is therefore not reached
 by the RC alone. The stage margins of run 11 were not real either: with the
 new RC its placement is 3.77 ns short and its clock tree 3.73 ns.
 
+Placement with the new RC
+-------------------------
+
+The placement stage (flow/becard_vtp/place.tcl) was run once with the new
+kit from run 11's floorplan database, with 4 threads. Its first attempt
+stopped at scan stitching:
+
+.. code-block:: text
+
+   Error: place.tcl, 34 scan: u_ring.u_capture_sync.stage1_reg does not feed exactly one flop
+
+The repair inside timing-driven global placement now sees the wires'
+real load, and it had buffered the net between that synchroniser's two
+stages. Its first pass fixed 5,392 slew violations with 4,150 buffers,
+where run 11's fixed 1,912 with 1,345. The synchronisers' stage nets are
+now held dont-touch through placement and its repair, freed only for the
+stitching (the database refuses a connection to a dont-touch net,
+ODB-0373), and freed at the end of the stage for later antenna repair. The
+second attempt went through:
+
+.. list-table:: Placement stage from run 11's floorplan
+   :header-rows: 1
+
+   * - Figure
+     - Run 11 (old RC)
+     - New RC
+   * - Global placement WNS (1.375 ns)
+     - +0.209
+     - -1.552
+   * - Placement WNS and TNS (1.375 ns)
+     - +0.194, 0
+     - -0.016, -0.024
+   * - Placement hold
+     - +0.05
+     - +0.05
+   * - Instances
+     - 163,552
+     - 173,274
+   * - Cell area (um2), utilisation
+     - 2,590,925, 67%
+     - 2,681,040, 69%
+
+A second run with the release at the end of the stage, as committed, gave
+the same figures.
+
 Commands
 --------
 
@@ -260,6 +308,8 @@ capacitance. No fault was found in it, and it is unchanged.
 Not checked
 -----------
 
+- The clock tree, routing and sign-off were not run with the new RC. Only
+  the placement stage was, on 4 threads where run 11 used 8.
 - The factors were measured and tested on the same run, and the choice of
   the nets over 50 um was made with the WNS figure in view. A new routed run
   with the new RC is needed to see them hold. Placement and clock-tree
