@@ -12,7 +12,7 @@ from vtp_sim import (ACK_HOLD, CAPTURE, CLK_PS, CORE_SEEN, FIRST_CHECKED_EDGE,
                      SHIFT, UPDATE, RingOp, Sim, Stimulus, clk_after, clk_time,
                      ring_after, ring_time)
 from vtp_boundary import boundary_event
-from vtp_tracks import background_word, common_vertex_words, decay_words
+from vtp_tracks import background_word, cluster_words, common_vertex_words, decay_words
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -346,7 +346,8 @@ def run_random(seed, length=30000):
 
 
 def run_pairs():
-    case = Case("pairs", 401, "every pair passes: 4- and 32-track events, ties, exhaustive best 16, 8 and 8")
+    case = Case("pairs", 401, "every pair passes: 4- and 32-track events, ties, exhaustive best 16, 8 and 8;"
+                " clusters with tied four-body candidates")
     rng = case.rng
     patterns = [
         (4, None), (4, [255]), (32, [255]), (32, [200, 200, 180, 180, 180, 150, 150, 120]),
@@ -369,6 +370,14 @@ def run_pairs():
 
     ring_edge = case.load(RING_START, case.ring_value(WIDE_CUTS))
     case.update(copy_clear(case, ring_edge))
+
+    # Separate clusters, all scores of a kind tied. The last cluster's first
+    # two triplets differ in the third rank alone and are kept at positions
+    # 0 and 1, 2 and 3, 4 and 5, or 6 and 7, so the four-body list orders on
+    # that rank at each lane in both passes.
+    for index, sizes in enumerate(([5], [3, 3, 5], [4, 5], [4, 3, 3, 5])):
+        case.event_ending(end, cluster_words(rng, sizes), 0x60 + index)
+        end += SCHEDULE
     case.finish()
     return case
 

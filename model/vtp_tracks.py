@@ -144,3 +144,40 @@ def tune_sig(x0, y0, sig):
 
 def track_sig(word):
     return intake(word).sig
+
+
+def cluster_words(rng, sizes, z=3000.0, radius=1840.0, turn=0.1, spread=120):
+    """Clusters of tracks through points on a circle at one z, in rank order.
+
+    Each cluster's slopes turn around the axis, so lines of different
+    clusters never come closer than the points' spacing and only tracks of
+    one cluster pair or grow. Every track has sig 255 and s2 falls along
+    the list, so the clusters take consecutive ranks and all scores of one
+    kind tie."""
+    words = []
+    s2_limit = 65535
+    for index, size in enumerate(sizes):
+        angle = 2 * math.pi * (index + 0.5) / len(sizes)
+        x = radius * math.cos(angle)
+        y = radius * math.sin(angle)
+        base_tx = -turn * math.sin(angle) * 4096
+        base_ty = turn * math.cos(angle) * 4096
+        used = set()
+        while len(used) < size:
+            tx = round(base_tx) + rng.randint(-spread, spread)
+            ty = round(base_ty) + rng.randint(-spread, spread)
+            if (tx, ty) in used:
+                continue
+            used.add((tx, ty))
+            x0 = round(x - tx * z / 4096)
+            y0 = round(y - ty * z / 4096)
+            r2 = x0 * x0 + y0 * y0
+            w = 255
+            while w > 0 and min(65535, (r2 * w) >> 16) > s2_limit:
+                w -= 1
+            s2_limit = min(65535, (r2 * w) >> 16)
+            if s2_limit < 4080:
+                raise ValueError("cluster track below a saturated significance")
+            qop = round((1 << 24) / rng.uniform(3000.0, 15000.0)) * rng.choice((1, -1))
+            words.append(track_word(x0, y0, tx, ty, qop, w, 0xFF, 4))
+    return words

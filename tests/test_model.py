@@ -15,7 +15,7 @@ from vtp_event import (DEFAULT_CUTS, KinematicTerms, Vertex, decode_candidate,
                        ring_reset_value, search, pair_vertex, track_word)
 from vtp_sim import (CAPTURE, LATENCY, SCHEDULE, SHIFT, RingOp, Sim, Stimulus,
                      clk_time, ring_after)
-from vtp_tracks import common_vertex_words
+from vtp_tracks import cluster_words, common_vertex_words
 
 import random
 
@@ -64,6 +64,16 @@ def test_ties_order_by_ranks():
     assert [v.ranks[:2] for v in result.pairs] == [(0, j) for j in range(1, 17)]
     assert [v.ranks[:3] for v in result.triplets] == [(0, 1, j) for j in range(2, 10)]
     assert [v.ranks for v in result.quads] == [(0, 1, 2, j) for j in range(3, 11)]
+
+
+def test_clusters_tie_on_the_third_rank():
+    words = cluster_words(random.Random(8), [4, 3, 3, 5])
+    result = search(words, gen_cases.WIDE_CUTS)
+    assert len(result.kept) == 15 and all(t.sig == 255 for t in result.kept)
+    assert result.all_pairs == 6 + 3 + 3 + 10
+    assert [v.ranks[:3] for v in result.triplets][4:] == [(4, 5, 6), (7, 8, 9), (10, 11, 12), (10, 11, 13)]
+    assert [v.ranks for v in result.quads] == [(0, 1, 2, 3), (10, 11, 12, 13), (10, 11, 12, 14), (10, 11, 13, 14)]
+    assert len({v.score for v in result.quads}) == 1 and all(v.passed for v in result.quads)
 
 
 def test_kept_list_ties_keep_the_earlier_track():
