@@ -36,7 +36,11 @@ Runs
      - SR-2
    * - ``pairs``
      - Every pair passes: 4- and 32-track events with tied scores, against
-       the exhaustive best 16, 8 and 8.
+       the exhaustive best 16, 8 and 8. Four more events hold separate
+       clusters of tracks, all of significance 255, in which four-body
+       candidates of equal score are ordered by their third rank. Their two
+       parent triplets are kept at positions 0 and 1, 2 and 3, 4 and 5, or 6
+       and 7, so the order is set in every lane in both growth passes.
      - DR-1
    * - ``spacing``
      - Event ends 192 cycles apart (all answered) and 191 apart (the ninth
@@ -80,13 +84,18 @@ take 9 s under the sign-off bench check.
 Mutants and coverage
 --------------------
 
-With the sign-off tool's default draw the bench catches 29 of 30 mutants over
-all modules and 19 of 20 in control logic. Before the clock gates were
-instantiated in the RTL the default draw gave 30 of 30 and 19 of 20, and
-``--seed 2`` gave 28 of 30 and 19 of 20; the draw follows the RTL's text, so
-the gated registers brought other mutants into it. ``--seed 2`` has not been
-run on the gated RTL. Line and branch coverage pass the 90% bar. The survivors are listed
-here with what was found about each. None was removed by changing the design.
+With the sign-off tool's default draw the bench catches 30 of 30 mutants over
+all modules (one more is proved equivalent by the tool) and 19 of 20 in
+control logic. Before the pairs run's cluster events were added the default
+draw gave 29 of 30, since ``g_lane[2].u_lane.g_hist[1].ranks[11]`` stuck at 1
+survived. Bits 14:10 of an anchor's ranks are the triplet's third rank, which
+enters a four-body test's list key only as a tie-break below the score, so
+the mutant reorders only tied four-body candidates of the triplet at kept
+position 6. The last cluster event (tag 0x63) has four-body candidates
+(10, 11, 12, 13), (10, 11, 12, 14) and (10, 11, 13, 14) of one score, and the
+mutant sends the third one first. ``--seed 2`` has not been run on the gated
+RTL. Line and branch coverage pass the 90% bar. The survivors are listed here
+with what was found about each. None was removed by changing the design.
 
 .. list-table::
    :header-rows: 1
@@ -94,21 +103,37 @@ here with what was found about each. None was removed by changing the design.
 
    * - Mutant
      - Finding
-   * - ``g_lane[2].u_lane.g_hist[1].ranks[11]`` stuck at 1 (default draw)
-     - Bits 14:10 of an anchor's ranks are the triplet's third rank, which
-       enters the list key of a four-body test only as a tie-break below the
-       score. The regenerated record takes its ranks from the candidate
-       store, not from this register. The mutant can therefore only reorder
-       four-body candidates of equal score from lane 2's odd passes, and
-       the bench's cases hold no such tie where it acts. It needs a case
-       with such ties, which has not been added yet.
    * - ``u_kinematics.busy`` never reset (default draw)
-     - After a core reset during the kinematics, every other state register
-       is clear, so the mutant ends the event at the next edge with a
-       ``kres_valid`` of region 0 and a zero mask. The formatter is reset at
-       the same time, and the first accepted event after the reset is in
-       region 0, so its own results overwrite that bank long before its
-       decision. Found by inspection, not proved and not simulated.
+     - Not observed by any run, and the proof of it does not close yet. In
+       operation a core reset is released through the synchroniser, so
+       ``busy`` sees the reset state at a ``clk`` edge and clears as the
+       design's does. Only a reset that starts and ends between two edges,
+       which the test-mode bypass passes, or one released at the edge of a
+       ``kin_start``, leaves the mutant's ``busy`` high. The model refuses
+       traffic in test mode and a change of ``test_mode`` with an event in
+       flight, so neither arises in specified use. The mutant then
+       ends at the next edge with a ``kres_valid`` of region 0 and zero
+       fields, and the formatter, reset at the same time, marks bank 0
+       ready. That bank is read only at the decision of an accepted event
+       of an even region, and the first such event after the reset gets its
+       own results into bank 0 before its decision. ``make mutant-proof``
+       models the kinematics unit and the formatter twice, the second
+       kinematics copy mutated, with every other input free and clock and
+       reset sampled at every step, so that resets between edges are
+       modelled. It assumes that the formatter takes the results of every
+       accepted event at its decision, and the design copy's own assertions
+       (``start_idle``, ``queue_room``, ``queue_bound``, ``age_bound``,
+       ``read_in_order``, ``one_stream``); every bench run checks the
+       assertions, and a decision without its results would show as wrong
+       counts. The model reaches the mutant's extra result at step 3 (cover)
+       and refutes a copy with ``busy`` stuck at 0 at step 7. The induction
+       over 4 steps, with lemmas that every register but ``busy``,
+       ``kres_valid`` and the formatter's bank 0 is alike in both copies,
+       still fails on a lemma about the formatter's match pipeline (the
+       indices in flight are valid and distinct), which its free inputs can
+       break. ABC's PDR did not finish within 15 minutes on the same model.
+       ``make mutant-proof`` therefore ends with ``MUTANT_PROOF FAIL`` until
+       that lemma is proved.
    * - ``u_record.grow_item`` never reset (default draw before the clock
        gates were instantiated in the RTL)
      - Proved to change no output (``make mutant-proof``). The mutant
@@ -132,7 +157,12 @@ here with what was found about each. None was removed by changing the design.
        is not covered. The same model, given one reset and one event, finds
        a changed write at cycle 375 for a copy with ``grow_item`` stuck at 1,
        a mutant that changes the writes. ``make mutant-proof`` takes about a
-       minute and is not part of CI.
+       minute and is not part of CI. The proof was made before the clock
+       gates were instantiated in the RTL. On the gated RTL its three tasks
+       stop with errors before they prove anything: the lane proof does not
+       read ``vtp_clock_gate.sv``, and the other two meet gated clocks, which
+       they model only with ``multiclock on``. It therefore stands for the
+       ungated RTL only.
    * - A growth-anchor read one cycle later (seed 2)
      - Moves the read within the same pass; only internal timing changes.
        Not proved.

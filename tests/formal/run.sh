@@ -1,7 +1,7 @@
 #!/bin/bash
-# Proves that the mutant "u_record.grow_item never reset" changes no
-# candidate-store write, and so no output (SymbiYosys), and that the same
-# model finds the difference of a mutant that does change the writes.
+# Proves that the mutants "u_record.grow_item never reset" and
+# "u_kinematics.busy never reset" change no output (SymbiYosys), and that
+# each model finds the difference of a mutant that does change it.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -92,11 +92,70 @@ aigsmt none" "abc bmc3" \
 connect -port \$driver\$u_shadow.u_mutant.grow_item \\D 1'1" \
   tests/formal/stuck_scenario.sv
 
+# The kinematics unit and the formatter twice, the second kinematics copy
+# changed as given, with every other input free. Clock and reset are free
+# inputs sampled at every step (multiclock), so a reset that starts and ends
+# between two clk edges, which the test-mode bypass passes, is modelled.
+# Out-of-range array reads are resolved the same way in both copies, and
+# register arrays and the samples that clk2fflogic adds start at zero like
+# every register, so both copies start from the same state.
+busy_task() {
+  local name=$1
+  local options=$2
+  local engine=$3
+  local mutation=$4
+  cat > "$work/$name.sby" <<SBY
+[options]
+$options
+multiclock on
+
+[engines]
+$engine
+
+[script]
+read_slang --top busy_pair vtp_clock_gate.sv vtp_kinematics.sv vtp_formatter.sv busy_pair.sv
+hierarchy -top busy_pair
+connect -assert -port \$driver\$g_copy[1].u_kinematics.busy \ALOAD \g_copy[1].u_kinematics.rst_n
+$mutation
+chformal -remove t:\$check n:g_copy?1?.* %i a:src=busy_pair* %d
+chformal -assert2assume t:\$check n:g_copy?0?.* %i
+opt_expr -mux_undef
+memory_map
+setundef -anyseq
+clk2fflogic
+formalff -anyinit2ff
+setundef -zero -init
+
+[files]
+$(file_list rtl/vtp_clock_gate.sv rtl/vtp_kinematics.sv rtl/vtp_formatter.sv tests/formal/busy_pair.sv)
+SBY
+}
+
+# the surviving mutant: u_kinematics.busy never reset
+busy_never_reset="connect -port \$driver\$g_copy[1].u_kinematics.busy \ALOAD 1'1"
+busy_task busy_reset "mode prove
+depth 4
+timeout 1800" "smtbmc yices" "$busy_never_reset"
+
+# its extra result after a reset between two edges is reachable in the model
+busy_task busy_cover "mode cover
+depth 12
+timeout 600" "smtbmc yices" "$busy_never_reset"
+
+# busy stuck at 0, which loses every result, must be refuted
+busy_task busy_stuck "mode bmc
+depth 40
+timeout 1800" "smtbmc yices" \
+  "connect -port \$driver\$g_copy[1].u_kinematics.busy \D 1'0"
+
 # task and the status it must end with
 status=0
-for task in lane_tail:PASS grow_item_reset:PASS grow_item_stuck:FAIL; do
+for task in lane_tail:PASS grow_item_reset:PASS grow_item_stuck:FAIL busy_reset:PASS busy_cover:PASS busy_stuck:FAIL; do
   name=${task%%:*}
   want=${task##*:}
+  if [ -n "${FORMAL_TASKS:-}" ] && [[ " $FORMAL_TASKS " != *" $name "* ]]; then
+    continue
+  fi
   rm -rf "${work:?}/$name"
   ( cd "$work" && sby -f "$name.sby" > "$name.log" 2>&1 ) || true
   got=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$work/$name.log" | tail -1)
@@ -104,7 +163,10 @@ for task in lane_tail:PASS grow_item_reset:PASS grow_item_stuck:FAIL; do
   [ "$got" = "$want" ] || status=1
 done
 
-if [ $status -eq 0 ]; then
+if [ -n "${FORMAL_TASKS:-}" ]; then
+  echo "MUTANT_PROOF PARTIAL (only $FORMAL_TASKS)"
+  exit 1
+elif [ $status -eq 0 ]; then
   echo "MUTANT_PROOF PASS"
 else
   echo "MUTANT_PROOF FAIL"

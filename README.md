@@ -43,8 +43,8 @@ Open (each is in signoff/pending with its figure):
 - correlation: the global routes read the long nets' capacitance 19% high at the median and setup 2.07 ns worse than sign-off;
 - global-route overflow: 290 units, 169 of them in the routing cells at the SRAM top edges, which the router counts although the met4 pins leave the macros straight upwards; the stage allows congestion for that reason;
 - size: 127,175 logic cells against 114,000 allowed and about 38,000 planned. Three lanes would give an event interval of 932 cycles, over the specification's 768, so `LANES` stays 4;
-- two mutants of the default draw survive (`g_lane[2].u_lane.g_hist[1].ranks[11]` stuck at 1, a tie-break bit that needs a case with tied four-body scores, and `u_kinematics.busy` never reset); doc/verification.rst gives what was found about them;
-- one control mutant of the earlier draw (`u_record.grow_item` never reset) survives the bench; `make mutant-proof` proves that it changes no output (doc/verification.rst);
+- one mutant of the default draw survives, `u_kinematics.busy` never reset, which only a reset between two `clk` edges (test-mode bypass) can reach; its proof in `make mutant-proof` does not close yet, so that target fails (doc/verification.rst);
+- one control mutant of the earlier draw (`u_record.grow_item` never reset) survives the bench; its proof in `make mutant-proof` was made on the RTL before the clock gates and stops with errors on the gated RTL (doc/verification.rst);
 - the sign-off IR drop is fed over all met5 pin shapes, so it shows little of a chip-level supply; the RTL match rests on random cycles for 684 of 48,158 compare points, and equivalence and RTL match compare with `scan_en` low only.
 
 ## Building and testing
@@ -60,7 +60,7 @@ The test command is `make ci`. It builds the kit set-up, then runs the model's s
 | `make scan-shift` | shift simulation through every chain of the final netlist |
 | `make correlation`, `stage-margins`, `check-final` | requirement 4, requirement 5, and the final utilisation, outline, clock spread and insertion delay |
 | `make bench`, `make mutants` | sign-off checks of the testbench |
-| `make mutant-proof` | proof that the surviving mutant changes no output (SymbiYosys, outside CI) |
+| `make mutant-proof` | proofs that the surviving mutants change no output (SymbiYosys, outside CI) |
 | `make reset-x`, `make sram-select` | four-state simulation from reset; SRAM chip selects held inactive in test mode |
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make picture`, `make final-picture` | layout pictures of the placed and the final design |
