@@ -4,6 +4,8 @@ source flow/lib/scan.tcl
 read_timing_views
 read_db $out_dir/3_place.odb
 set_kit_rules
+# the hold repair's own delay cells, from the kit set-up
+source $kit_dir/dont_use.tcl
 set_layers
 read_constraints place
 set block [ord::get_db_block]

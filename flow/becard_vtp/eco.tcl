@@ -4,6 +4,8 @@ source flow/lib/extract.tcl
 read_timing_views
 read_db $out_dir/5_2_route.odb
 set_kit_rules
+# the hold repair's own delay cells, from the kit set-up
+source $kit_dir/dont_use.tcl
 set_layers
 set ::clock_tree_built 1
 read_constraints route

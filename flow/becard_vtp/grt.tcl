@@ -3,6 +3,8 @@ source flow/lib/setup.tcl
 read_timing_views
 read_db $out_dir/4_cts.odb
 set_kit_rules
+# the hold repair's own delay cells, from the kit set-up
+source $kit_dir/dont_use.tcl
 set_layers
 set ::clock_tree_built 1
 read_constraints route
@@ -82,18 +84,25 @@ timing_report 5_1_grt_routed
 
 # Repair to the global routes, at the route stage's uncertainty with no
 # extra margin. Slew and capacitance come first, since the routes are longer
-# than the placement's trees. The changed nets are routed again
-# incrementally.
-global_route -start_incremental
+# than the placement's trees. The repairs run outside incremental routing,
+# which stalled repair_design for over 45 minutes, and only the legalisation
+# after each is routed incrementally.
+proc legalise_and_route {} {
+    global report_dir tie_cell
+    global_route -start_incremental
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    check_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_incremental_congestion.rpt
+}
 repair_design
+legalise_and_route
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 10
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
-check_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_incremental_congestion.rpt
+legalise_and_route
 estimate_parasitics -global_routing
 timing_report 5_1_grt_repaired
 
