@@ -70,6 +70,73 @@ lane's table reciprocal for the vertex position, which needs five stages
 where a divider would need sixteen. The number of lanes is the parameter
 ``LANES``.
 
+Size
+----
+
+The architecture estimated about 40,500 cells at four lanes, and the
+requirements about 38,000. Synthesis counts 3.3 times that, and the locked
+limits now plan 132,000 cells. The table gives each unit at the synthesis of
+run 15 against its estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 10 28
+
+   * - Unit
+     - Estimate
+     - Run 15
+     - Ratio
+     - Main cause
+   * - Intake
+     - 5,500
+     - 25,691
+     - 4.7
+     - pipelined track arithmetic at one track a cycle, and a top-32 list
+       that compares every entry at each insertion
+   * - Vertex lane (each of 4)
+     - 6,500
+     - 19,405 to 19,555
+     - 3.0
+     - one vertex test a cycle: the reciprocal table, the multipliers and
+       the sorted list of 16
+   * - Kinematics
+     - 3,000
+     - 11,387
+     - 3.8
+     - two 17 x 16 multipliers and the mass and direction arithmetic
+   * - Ranking
+     - 1,500
+     - 8,043
+     - 5.4
+     - two insertions a cycle into lists of 16 and 8
+   * - Formatter
+     - 700
+     - 2,973
+     - 4.2
+     - eight queue entries and two result banks of registers
+   * - Scheduler and record
+     - 800
+     - 3,218
+     - 4.0
+     - the slot table and the regenerated record's summed fields
+   * - Stream, stores and control
+     - 3,000
+     - 4,057
+     - 1.3
+     - close to the estimate
+   * - Block
+     - 40,500
+     - 133,277
+     - 3.3
+     -
+
+Every arithmetic unit is mapped with Han-Carlson prefix adders and a
+delay-oriented ABC script, which gave about half again the cells of the
+default mapping but closed 3 to 5 ns of setup that ripple-carry adders lost.
+Three lanes would cut about 19,500 cells and miss the event interval (932
+cycles against 768), so ``LANES`` stays 4. No function is cut to meet a
+count.
+
 Event schedule
 --------------
 

@@ -169,3 +169,13 @@ last whole sign-off run, as ``signoff run --record`` wrote them.
      - 132,680
      - 0.89
      - 13-estimates.rst
+   * - 14
+     - global route, run 11's netlist
+     - +0.422 (clock tree, old RC)
+     - 0
+     - 0.09
+     - 1,212
+     - not routed
+     - 132,680
+     - 0.89
+     - 14-capture-floorplan.rst
