@@ -16,8 +16,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/5_2_route_$corner.spef
 }
 timing_report 5_3_eco_before
-set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
-set hold_before [expr {[sta::worst_slack_cmd min] * 1e9}]
 
 # placement and connections before repair
 proc snapshot {} {
@@ -40,7 +38,7 @@ proc snapshot {} {
 # ECO_REPAIR=0 takes the routed block through unchanged.
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 set eco_setup_passes 10
-set repair [expr {$eco_repair && ($setup_before < 0.0 || $hold_before < 0.02)}]
+set repair $eco_repair
 if {$repair} {
     lassign [snapshot] cells_before nets_before
 
@@ -105,10 +103,8 @@ if {$repair} {
         detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 20 -verbose 1
     }
     check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
-} elseif {!$eco_repair} {
-    puts "eco: repair is off, no change"
 } else {
-    puts "eco: setup and hold met on the extracted wires, no change"
+    puts "eco: repair is off, no change"
 }
 
 global_connect
