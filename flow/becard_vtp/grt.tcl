@@ -82,27 +82,21 @@ route_globally 5_1_grt -verbose
 estimate_parasitics -global_routing
 timing_report 5_1_grt_routed
 
-# Repair to the global routes, at the route stage's uncertainty with no
-# extra margin. Slew and capacitance come first, since the routes are longer
-# than the placement's trees. The repairs run outside incremental routing,
-# which stalled repair_design for over 45 minutes, and only the legalisation
-# after each is routed incrementally.
-proc legalise_and_route {} {
-    global report_dir tie_cell
-    global_route -start_incremental
-    set_placement_padding -masters $tie_cell -left 1 -right 1
-    detailed_placement
-    check_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_incremental_congestion.rpt
-}
-repair_design
-legalise_and_route
-estimate_parasitics -global_routing
+# Setup and hold repair to the global routes, at the route stage's
+# uncertainty with no extra margin. The repairs run outside incremental
+# routing, which stalled repair_design for over 45 minutes, and only the
+# legalisation after them is routed incrementally. Slew and capacitance are
+# repaired on the extracted wires of the routed block (eco.tcl), since
+# repair_design alone takes about 20 minutes here.
 repair_timing -setup -repair_tns 100 -max_passes 10
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
-legalise_and_route
+global_route -start_incremental
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_incremental_congestion.rpt
 estimate_parasitics -global_routing
 timing_report 5_1_grt_repaired
 
