@@ -179,3 +179,13 @@ last whole sign-off run, as ``signoff run --record`` wrote them.
      - 132,680
      - 0.89
      - 14-capture-floorplan.rst
+   * - 15
+     - GDS, whole sign-off run
+     - -0.562 (sign-off), -1.045 (ECO, extracted)
+     - -2.058
+     - +0.056
+     - 870
+     - 5
+     - 132,977
+     - 0.90
+     - 15-rebuild.rst

@@ -2,50 +2,52 @@
 
 `becard_vtp` is the vertex trigger processor of a fixed-target charm experiment's trigger ASIC, built on sky130 with the `sky130_fd_sc_hd` library. It takes reconstructed tracks one a cycle, keeps the 32 most significant detached ones, builds two-, three- and four-body vertex candidates in four vertex lanes, checks their mass, corrected mass and flight direction, and sends a 64-bit decision word and the passing candidates exactly 1,536 cycles after each event's last track word. Its cut values sit in a register ring on its own 10 MHz clock. The block runs at 80 MHz with eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros.
 
-![Final becard_vtp (run 11): candidate-store row at the top, lane band in the middle, track-store row with the intake band below it; routed and filled](runs/11-final.png)
+![Final becard_vtp (run 15): candidate-store row at the top, lane band in the middle, track-store row with the intake band below it; routed and filled](runs/15-final.png)
 
 ## Targets and results
 
-Figures are from run 11 (runs/11-first-route.rst), made with the flow of commit 7cc183c: the block routed to GDS without timing repair after routing, and the whole sign-off run on it. The design is **not signed off**: the whole run ended SIGNOFF FAIL, and again, once every miss was in signoff/pending with its figure, SIGNOFF OPEN (runs/11-signoff.txt); runs/signoff.csv holds its figures.
+Figures are from run 15 (runs/15-rebuild.rst), the rebuild with the flow and RTL of commit 02ede90: clock gates behind `vtp_clock_gate` in the RTL, wire estimates matched to the extraction, every SRAM capture register beside its pins, and timing repair after global routing and on the extracted wires. The design is **not signed off**. The whole sign-off run (`signoff run --record`) ended SIGNOFF FAIL: 22 checks passed, routing, antenna, drc and electrical were open, and lvs, slack and clocks failed on items that signoff/pending did not yet match (a new LVS fault at a macro edge, the clocks' port skew, and the hold row, which now matches nothing since hold passes). The rows have since been brought up to date with run 15's figures; runs/15-signoff.txt holds its summary and runs/signoff.csv its figures. The kinematics change that came after run 15 (below) has not been through layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 80 MHz (12.5 ns) at ss_100C_1v60 | sign-off setup WNS -3.359 ns, 116 endpoints, in the kinematics unit | run 11, **missed** |
-| Hold | 0 or better at ss and ff, both modes | -0.199 ns (ss), -0.116 ns (ff) | run 11, **missed** |
-| Scan shift (DR-5) | `shift` at 25 MHz, 16 ns port budgets, ss and ff | setup +6.04 ns (ss), +10.29 ns (ff); hold as in `func` | run 11, hold **missed** |
+| Clock | 80 MHz (12.5 ns) at ss_100C_1v60 | sign-off setup WNS -0.562 ns, 3 of 32,747 endpoints, all from the `trk_valid` input into its register | run 15, **missed** |
+| Hold | 0 or better at ss and ff, both modes | met at every corner in both modes | run 15 |
+| Scan shift (DR-5) | `shift` at 25 MHz, 16 ns port budgets, ss and ff | met in the sign-off timing; every chain shifts through on the final netlist | run 15, `make scan-shift` |
 | Event interval | at most 768 cycles | 758 cycles; one cycle closer is an overrun | sign-off goals, bench `workload` |
 | Decision latency | exactly 1,536 cycles | 1,536 minimum and maximum in every run | sign-off goals |
-| Size | about 38,000 cells | 132,382 cells at synthesis, 127,175 logic cells against 114,000 allowed | run 11, **missed** |
-| Outline | 1.6:1 at 46% starting utilisation | 1.600:1, die 2,514.82 x 1,572.16 um; 45.4% at the floorplan, 50.9% of the placeable core at the end | run 11, scripts/check_final.tcl |
-| Stage margins | WNS >= 0 with +1.0, +0.6 and 0 ns | placement +0.19, clock tree +0.52, global route -5.42, detailed route -3.30 ns | run 11, **missed** after the tree |
-| Signal layers | met1 to met4 | met1 to met4; met5 only for straps | run 11 |
-| Scan | full scan, 8 chains, 0 to 6 on clk, 7 on ring_clk | 7 chains of 2,197 or 2,198 flops on clk and 356 on ring_clk, each shifted through on the final netlist | run 11, `make scan-shift` |
-| Clock tree (plan's budget) | spread 0.25 ns, insertion 2.0 ns at ss | clk 1.803 ns and 5.865 ns; ring_clk 0.593 ns and 4.235 ns | run 11, **missed** |
-| Routing, DRC, LVS | clean | 86 router violations; DRC 19 (m1.2, m4.2); LVS 7 shorts; 28 antenna nets | run 11, **missed** |
-| IR drop | 3% per rail at 6 mW per SRAM | 0.07% (1.26 mV), fed over the met5 pin shapes | run 11 |
-| Power | | 156.0 mW on the bench's workload, 72.7 mW of it the SRAMs at 6 mW each in the estimate | run 11 |
-| Correlation | requirement 4 | 16.0% of 5,833 long nets within 10% of extraction; global-route WNS 2.07 ns from sign-off | run 11, **missed** |
-| Testbench | self-checking, coverage, mutants | 16 bench items pass; lines 100%, branches 99.5%; mutants 100% and 95% | run 11 |
+| Size | 132,000 cells planned (locked limits), 1.5 times allowed | 133,277 cells at synthesis | run 15, sign-off `size` |
+| Outline | 1.6:1 at 46% starting utilisation | die 2,514.82 x 1,572.16 um (1.600:1), fixed at RTL freeze; 46.12% by the sizing rule at the floorplan, 57.7% of the placeable core at the end | run 15 |
+| Stage margins | WNS >= 0 with +1.0, +0.6 and 0 ns | placement -0.166, clock tree -0.973, global route -0.688, ECO -1.045 ns | run 15, **missed** |
+| Signal layers | met1 to met4 | met1 to met4; met5 only for straps | run 15 |
+| Scan | full scan, 8 chains, 0 to 6 on clk, 7 on ring_clk | 8 chains, 15,737 scan flops, each shifted through on the final netlist | run 15 |
+| Clock tree | clock-pin slew 150 ps at tt; port registers within 0.5 ns of the mean | slew 1,009.5 ps (444 of 15,737 pins over); port registers up to 0.926 ns from the mean at ss | run 15, **missed** |
+| Clock tree (plan's budget) | spread 0.25 ns, insertion 2.0 ns at ss | clk spread 3.408 ns and insertion 7.647 ns; ring_clk 1.220 ns and 4.919 ns | run 15, **missed** |
+| Electrical | Liberty's and the SDC's limits | 806 slew and 20 capacitance violations at ss | run 15, **missed** |
+| Routing, DRC, LVS, antennas | clean | 15 rule violations and 2 shorts in the sign-off check (55 in the router's own); DRC 5 (m1.2 1, m3.2 2, npc.2 2); LVS 1 short and 2 wires at a macro's edge; 4 antenna nets | run 15, **missed** |
+| IR drop | 3% per rail at 6 mW per SRAM | 0.063% (1.135 mV), fed over the met5 pin shapes | run 15 |
+| Power | | 172.6 mW on the bench's workload, 72.6 mW of it the SRAMs at 6 mW each in the estimate and 36.3 mW the clock | run 15 |
+| Correlation | requirement 4 | global-route WNS 0.126 ns from sign-off (met); 69.5% of 5,895 long nets within 10% of extraction, 0.959 at the median (**missed**); 82 long nets that the ECO stage made have no global-route estimate | run 15, `make correlation` |
+| Testbench | self-checking, coverage, mutants | 16 bench items pass on the RTL and on both netlists; lines 100%, branches 99.4%; mutants 30 of 30 and 19 of 20 | run 15 |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), its review table (doc/design_review.rst) and the integration notes; the reference model and the testbench, which passes on the RTL and on the synthesised and final netlists with the mutant and coverage checks, and the four-state reset simulation; the RTL of every unit at full size with `LANES` = 4; the whole flow from synthesis to GDS (`make signoff` rebuilds the block from a clean checkout, runs the sign-off command and the project's own scripts); the hand-off views (abstract, netlists, SDC by mode, timing model and SPEF by corner, each corner in a session of its own). In run 11 the sign-off checks of design, bench, coverage, mutants, gate-level simulation, equivalence, RTL match, structure, crossings, placement, macros, power grid, IR drop, power, corners, parasitics, constraints, exceptions and goals pass.
+Closed: the specification (doc/interface.rst, doc/plan.rst), its review tables (doc/design_review.rst) and the integration notes; the reference model and the testbench, which passes on the RTL and on the synthesised and final netlists with the mutant and coverage checks, and the four-state reset simulation; the RTL of every unit at full size with `LANES` = 4, with its clock gates behind `vtp_clock_gate`; the whole flow from synthesis to GDS (`make signoff` rebuilds the block from a clean checkout, runs the sign-off command and the project's own scripts); the hand-off views. In run 15 the sign-off checks of design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL match, structure, crossings, placement, macros, power grid, IR drop, power, corners, parasitics, constraints, exceptions and goals pass, and hold is met at every corner in both modes.
 
-**RTL freeze**: the RTL is frozen at commit 280a0f7, its last change. The whole run of run 11 called for no RTL change beyond the size miss below, which is area work and is left open. A later RTL change needs a reason from a report, a review item or a failing test.
+**RTL freeze**: the RTL was frozen at commit 280a0f7. Two changes followed, each for a stated reason. The clock gates moved behind an RTL wrapper, as the requirements ask, before run 15. After run 15 the kinematics unit registers its multiplier operands a cycle ahead, because run 15's placement report put every failing path in its operand select (-0.166 ns with the placement margin); a placement of the new RTL alone reads +0.351 ns, and it has not been routed. The unit's outputs and their cycles are unchanged.
 
 The design has one level: there is no hardened partition, so flat timing across a hierarchy does not apply.
 
 Open (each is in signoff/pending with its figure):
-- timing on the routed block: the ECO stage's repair was off in run 11. A trial of it on run 11's routed database (runs/11-first-route.rst) fixed 3,035 slew violations and reached -0.185 ns setup and +0.100 ns hold on estimated wires, but its legalisation and incremental routing failed twice and it has not finished;
-- electrical: 21,698 slew and 270 capacitance violations at ss, and clock-pin slew of 600 ps at tt against 150 ps;
-- routing: 86 router violations in the intake band and along the track-store row's bottom edge, where met4 routes meet the VDD straps; the router stops at 20 iterations, since its count stayed at 20 to 24 from the 11th to the 57th in run 11a. These give the 19 DRC violations and 7 LVS shorts, and 28 nets still break the antenna ratio;
-- the clock tree: insertion delay and arrival spread far over the plan's budget, because the tree balances gated and free branches with chains of delay buffers;
-- correlation: the global routes read the long nets' capacitance 19% high at the median and setup 2.07 ns worse than sign-off;
-- global-route overflow: 290 units, 169 of them in the routing cells at the SRAM top edges, which the router counts although the met4 pins leave the macros straight upwards; the stage allows congestion for that reason;
-- size: 127,175 logic cells against 114,000 allowed and about 38,000 planned. Three lanes would give an event interval of 932 cycles, over the specification's 768, so `LANES` stays 4;
+- setup: three endpoints from the `trk_valid` input, whose register is clocked through the intake's input gate 0.93 ns before the mean arrival that the port budgets count from;
+- the ECO stage times the nets that its repair creates without parasitics (EST-0027), since only the existing nets are in the SPEF, so its buffers on long routed nets and its hold buffers on the inputs look cheaper than they are; this gives most of the electrical misses and the -1.045 ns at the end of the stage;
+- the clock tree: the tree builder gives the 219 gates a tree of their own and balances it against the register tree with chains of delay buffers at the root (2.7 ns of them on the latest path), the leaf slew reaches 1 ns at tt, and the SRAM clock pins are still hung on register leaf nets after the build (one 475 um away);
+- routing: the global route overflows over the top of the track-store macros (523 units elsewhere than the SRAM top edges), where nets from the dense first rows of the lane band are sent through routing cells that the macros fill; these give the remaining router, DRC and LVS faults. The track store's bottom edge, the site of run 11's faults, is clean;
+- correlation: the share of long nets within 10% of extraction is short of 90%, since a per-layer RC cannot follow nets that the global route detours or lays on other layers;
+- stage margins: each stage misses by the figures above; the antenna diodes cost the global route 0.47 ns after its repair;
 - one mutant of the default draw survives, `u_kinematics.busy` never reset, which only a reset between two `clk` edges (test-mode bypass) can reach; its proof in `make mutant-proof` does not close yet, so that target fails (doc/verification.rst);
-- one control mutant of the earlier draw (`u_record.grow_item` never reset) survives the bench; its proof in `make mutant-proof` was made on the RTL before the clock gates and stops with errors on the gated RTL (doc/verification.rst);
-- the sign-off IR drop is fed over all met5 pin shapes, so it shows little of a chip-level supply; the RTL match rests on random cycles for 684 of 48,158 compare points, and equivalence and RTL match compare with `scan_en` low only.
+- the proof for the earlier draw's `u_record.grow_item` survivor was made on the RTL before the clock gates and stops with errors on the gated RTL (doc/verification.rst);
+- the gated register groups spread where their loads pull them (the cut sets over about 1 mm, CR-3);
+- the sign-off IR drop is fed over all met5 pin shapes, so it shows little of a chip-level supply; the RTL match rests on random cycles for 1,115 of 48,143 compare points, and equivalence and RTL match compare with `scan_en` low only.
 
 ## Building and testing
 
