@@ -81,6 +81,16 @@ module vtp_kinematics (
   logic               queue_push;
   logic               queue_tail;
 
+  logic [2:0]         phase_next;
+  logic               set_next;
+  logic [175:96]      cuts_next;
+  logic [15:0]        dir_max_next;
+  logic [15:0]        mcorr_max_next;
+  logic signed [16:0] operand_x [2];
+  logic [15:0]        operand_y [2];
+  logic signed [16:0] early_x [2];
+  logic [15:0]        early_y [2];
+  logic [2:0]         late_source;
   logic signed [16:0] factor_x [2];
   logic [15:0]        factor_y [2];
   logic [23:0]        partial_low [2];
@@ -271,59 +281,94 @@ module vtp_kinematics (
     end
   end
 
-  // multiplier operands by phase
+  // multiplier operands, registered one cycle ahead
+  // The first candidate's squared cut can be loaded in the kin_start cycle,
+  // so the operands take the set of the incoming event there.
+  assign phase_next     = phase + 3'd1;
+  assign set_next       = kin_start ? kin_set : event_set;
+  assign cuts_next      = set_next ? cuts1 : cuts0;
+  assign dir_max_next   = cuts_next[159:144];
+  assign mcorr_max_next = cuts_next[175:160];
+
   always_comb begin
-    case (phase)
+    early_y[0] = 16'd0;
+    early_y[1] = 16'd0;
+    case (phase_next)
       3'd0: begin
-        factor_x[0] = 17'(ev);
-        factor_y[0] = 16'(ev);
-        factor_x[1] = 17'(pxv_abs);
-        factor_y[1] = 16'(pxv_abs);
+        early_x[0] = 17'(ev);
+        early_y[0] = 16'(ev);
+        early_x[1] = 17'(pxv_abs);
+        early_y[1] = 16'(pxv_abs);
       end
       3'd1: begin
-        factor_x[0] = 17'(pyv_abs);
-        factor_y[0] = 16'(pyv_abs);
-        factor_x[1] = 17'(pzv);
-        factor_y[1] = 16'(pzv);
+        early_x[0] = 17'(pyv_abs);
+        early_y[0] = 16'(pyv_abs);
+        early_x[1] = 17'(pzv);
+        early_y[1] = 16'(pzv);
       end
       3'd2: begin
-        factor_x[0] = 17'(pxv);
-        factor_y[0] = zv_unsigned;
-        factor_x[1] = 17'(xv);
-        factor_y[1] = 16'(pzv);
+        early_x[0] = 17'(pxv);
+        early_y[0] = zv_unsigned;
+        early_x[1] = 17'(xv);
+        early_y[1] = 16'(pzv);
       end
       3'd3: begin
-        factor_x[0] = 17'(pyv);
-        factor_y[0] = zv_unsigned;
-        factor_x[1] = 17'(yv);
-        factor_y[1] = 16'(pzv);
+        early_x[0] = 17'(pyv);
+        early_y[0] = zv_unsigned;
+        early_x[1] = 17'(yv);
+        early_y[1] = 16'(pzv);
       end
       3'd4: begin
-        factor_x[0] = 17'(zv_unsigned);
-        factor_y[0] = 16'(pzv);
-        factor_x[1] = 17'(mcorr_max);
-        factor_y[1] = mcorr_max;
+        early_x[0] = 17'(zv_unsigned);
+        early_y[0] = 16'(pzv);
+        early_x[1] = 17'(mcorr_max_next);
+        early_y[1] = mcorr_max_next;
       end
       3'd5: begin
-        factor_x[0] = 17'(zv_unsigned);
-        factor_y[0] = mcorr_margin[15:0];
-        factor_x[1] = 17'(zv_unsigned);
-        factor_y[1] = mcorr_margin[31:16];
+        early_x[0] = 17'(zv_unsigned);
+        early_x[1] = 17'(zv_unsigned);
       end
       3'd6: begin
-        factor_x[0] = 17'(dir_max);
-        factor_y[0] = product[0][15:0];
-        factor_x[1] = 17'(dir_max);
-        factor_y[1] = 16'(product[0][28:16]);
+        early_x[0] = 17'(dir_max_next);
+        early_x[1] = 17'(dir_max_next);
       end
       default: begin
-        factor_x[0] = 17'(mcorr_max);
-        factor_y[0] = term_q[15:0];
-        factor_x[1] = 17'(mcorr_max);
-        factor_y[1] = 16'(term_q[29:16]);
+        early_x[0] = 17'(mcorr_max_next);
+        early_x[1] = 17'(mcorr_max_next);
       end
     endcase
   end
+
+  always_ff @(posedge clk) begin
+    operand_x[0] <= early_x[0];
+    operand_y[0] <= early_y[0];
+    operand_x[1] <= early_x[1];
+    operand_y[1] <= early_y[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_source <= '0;
+    end else begin
+      late_source[0] <= phase_next == 3'd5;
+      late_source[1] <= phase_next == 3'd6;
+      late_source[2] <= phase_next == 3'd7;
+    end
+  end
+
+  // The second factor of phases 5 to 7 is a result written in the cycle
+  // before, so it joins the registered operand, which is zero then, through
+  // a registered one-hot select.
+  assign factor_x[0] = operand_x[0];
+  assign factor_x[1] = operand_x[1];
+  assign factor_y[0] = operand_y[0]
+                       | (late_source[0] ? mcorr_margin[15:0] : 16'd0)
+                       | (late_source[1] ? product[0][15:0] : 16'd0)
+                       | (late_source[2] ? term_q[15:0] : 16'd0);
+  assign factor_y[1] = operand_y[1]
+                       | (late_source[0] ? mcorr_margin[31:16] : 16'd0)
+                       | (late_source[1] ? 16'(product[0][28:16]) : 16'd0)
+                       | (late_source[2] ? 16'(term_q[29:16]) : 16'd0);
 
   // two-stage 17 x 16 multipliers: partial products, then their sum
   for (genvar m = 0; m < 2; m++) begin : g_mult
