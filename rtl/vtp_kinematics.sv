@@ -90,17 +90,17 @@ module vtp_kinematics (
   logic [15:0]        operand_y [2];
   logic signed [16:0] early_x [2];
   logic [15:0]        early_y [2];
-  logic [2:0]         late_source;
-  logic signed [16:0] factor_x [2];
-  logic [15:0]        factor_y [2];
+  logic [15:0]        late_y [2];
   logic [23:0]        partial_low [2];
   logic [23:0]        partial_high [2];
   logic [15:0]        partial_sign [2];
+  logic signed [32:0] product_sum [2];
   logic signed [32:0] product [2];
 
   logic signed [29:0] m2_partial;
   logic signed [29:0] m2_signed;
   logic [15:0]        m2;
+  logic signed [32:0] margin_next;
   logic signed [32:0] mcorr_margin;
   logic [31:0]        mcorr_square;
   logic [28:0]        term_a;
@@ -339,48 +339,50 @@ module vtp_kinematics (
     endcase
   end
 
+  // The second factors of phases 5 to 7 are written only in the cycle
+  // before, so they are taken from the arithmetic ahead of their registers.
+  // The early operand is zero in those phases and joins them in the last gate.
+  always_comb begin
+    case (phase_next)
+      3'd5: begin
+        late_y[0] = margin_next[15:0];
+        late_y[1] = margin_next[31:16];
+      end
+      3'd6: begin
+        late_y[0] = product_sum[0][15:0];
+        late_y[1] = 16'(product_sum[0][28:16]);
+      end
+      3'd7: begin
+        late_y[0] = term_q[15:0];
+        late_y[1] = 16'(term_q[29:16]);
+      end
+      default: begin
+        late_y[0] = 16'd0;
+        late_y[1] = 16'd0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     operand_x[0] <= early_x[0];
-    operand_y[0] <= early_y[0];
+    operand_y[0] <= early_y[0] | late_y[0];
     operand_x[1] <= early_x[1];
-    operand_y[1] <= early_y[1];
+    operand_y[1] <= early_y[1] | late_y[1];
   end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      late_source <= '0;
-    end else begin
-      late_source[0] <= phase_next == 3'd5;
-      late_source[1] <= phase_next == 3'd6;
-      late_source[2] <= phase_next == 3'd7;
-    end
-  end
-
-  // The second factor of phases 5 to 7 is a result written in the cycle
-  // before, so it joins the registered operand, which is zero then, through
-  // a registered one-hot select.
-  assign factor_x[0] = operand_x[0];
-  assign factor_x[1] = operand_x[1];
-  assign factor_y[0] = operand_y[0]
-                       | (late_source[0] ? mcorr_margin[15:0] : 16'd0)
-                       | (late_source[1] ? product[0][15:0] : 16'd0)
-                       | (late_source[2] ? term_q[15:0] : 16'd0);
-  assign factor_y[1] = operand_y[1]
-                       | (late_source[0] ? mcorr_margin[31:16] : 16'd0)
-                       | (late_source[1] ? 16'(product[0][28:16]) : 16'd0)
-                       | (late_source[2] ? 16'(term_q[29:16]) : 16'd0);
 
   // two-stage 17 x 16 multipliers: partial products, then their sum
   for (genvar m = 0; m < 2; m++) begin : g_mult
     always_ff @(posedge clk) begin
-      partial_low[m]  <= factor_x[m][15:0] * factor_y[m][7:0];
-      partial_high[m] <= factor_x[m][15:0] * factor_y[m][15:8];
-      partial_sign[m] <= factor_x[m][16] ? factor_y[m] : 16'd0;
+      partial_low[m]  <= operand_x[m][15:0] * operand_y[m][7:0];
+      partial_high[m] <= operand_x[m][15:0] * operand_y[m][15:8];
+      partial_sign[m] <= operand_x[m][16] ? operand_y[m] : 16'd0;
     end
 
+    assign product_sum[m] = $signed(33'(partial_low[m]) + {1'b0, partial_high[m], 8'd0}
+                                    - {1'b0, partial_sign[m], 16'd0});
+
     always_ff @(posedge clk) begin
-      product[m] <= $signed(33'(partial_low[m]) + {1'b0, partial_high[m], 8'd0}
-                            - {1'b0, partial_sign[m], 16'd0});
+      product[m] <= product_sum[m];
     end
   end
 
@@ -393,6 +395,9 @@ module vtp_kinematics (
 
   assign q_from_a = 30'(term_a) + 30'(term_b[28:1]);
   assign q_from_b = 30'(term_b) + 30'(term_a[28:1]);
+  assign term_q   = term_a >= term_b ? q_from_a : q_from_b;
+
+  assign margin_next = $signed({1'b0, mcorr_square}) - $signed({17'd0, m2});
 
   // each register is written in one phase, on that phase's gate, and read within the next eight cycles
   logic phase_clk [8];
@@ -416,7 +421,7 @@ module vtp_kinematics (
   end
 
   always_ff @(posedge phase_clk[4]) begin
-    mcorr_margin <= $signed({1'b0, mcorr_square}) - $signed({17'd0, m2});
+    mcorr_margin <= margin_next;
     window_ok    <= m2 >= m2_lo && m2 <= m2_hi;
     term_a       <= difference_abs;
     z_ok         <= zv > 16'sd0;
@@ -429,7 +434,6 @@ module vtp_kinematics (
   end
 
   always_ff @(posedge phase_clk[6]) begin
-    term_q       <= term_a >= term_b ? q_from_a : q_from_b;
     term_ab      <= 30'(term_a) + 30'(term_b);
     mcorr_square <= product[1][31:0];
   end
