@@ -175,6 +175,99 @@ needs 256 cycles for 32 candidates plus the cycles in which the lanes hold
 port 0 of the candidate store, about 100 at most. The decision leaves at
 *E* + 1,536.
 
+Kinematics unit
+---------------
+
+The kinematics unit checks one kept candidate every eight cycles. A
+three-bit ``phase`` runs freely from 0 after reset. The unit reads the next
+kept slot through candidate-store port 0 into its record buffer and issues
+it at the edge that ends phase 7, if the buffer is full and the write-back
+queue has room. The candidate's arithmetic then takes the eight phases of the
+next slot (``slot_current``) and the first four of the slot after it
+(``slot_previous``), and its pass bit is written at the end of phase 3 of
+that second slot. ``kres_valid`` follows once the last candidate has left
+both slots and its ``m2`` has been written back.
+
+Two 17 x 16 multipliers of two stages, the partial products of the second
+factor's low and high bytes and then their sum, give the candidate's sixteen
+products. A product whose first stage runs in phase *p* is seen in phase
+*p* + 2. Registers written in phases 0 to 3 belong to the candidate issued
+one slot earlier than those written in phases 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 26 40
+
+   * - Phase
+     - Multiplier 0
+     - Multiplier 1
+     - Written at the end of the phase
+   * - 0
+     - ``ev`` x ``ev``
+     - ``|pxv|`` x ``|pxv|``
+     - ``dir_rhs``
+   * - 1
+     - ``|pyv|`` x ``|pyv|``
+     - ``pzv`` x ``pzv``
+     - ``mcorr_lhs``, ``dir_ok``
+   * - 2
+     - ``pxv`` x ``zv``
+     - ``xv`` x ``pzv``
+     - ``m2_partial``, ``mcorr_ok``
+   * - 3
+     - ``pyv`` x ``zv``
+     - ``yv`` x ``pzv``
+     - ``m2_signed``, pass bit
+   * - 4
+     - ``zv`` x ``pzv``
+     - ``mcorr_max`` x ``mcorr_max``
+     - ``mcorr_margin``, ``term_a``, ``window_ok``, ``z_ok``, ``pz_ok``,
+       ``m2`` into the write-back queue
+   * - 5
+     - ``zv`` x ``mcorr_margin[15:0]``
+     - ``zv`` x ``mcorr_margin[31:16]``
+     - ``term_b``
+   * - 6
+     - ``dir_max`` x bits 15:0 of ``zv`` x ``pzv``
+     - ``dir_max`` x bits 28:16 of ``zv`` x ``pzv``
+     - ``term_ab``, ``mcorr_square``
+   * - 7
+     - ``mcorr_max`` x bits 15:0 of ``q``
+     - ``mcorr_max`` x bits 29:16 of ``q``
+     - ``mcorr_rhs``
+
+The first multiplier stage starts from registers. The operands of phase *p*
+are selected by the number *p* in phase *p* - 1 and loaded into
+``operand_x`` and ``operand_y`` at its end. Three second factors are results
+that are written only at the end of the phase before their own: the margin
+for phase 5, ``zv`` x ``pzv`` for phase 6 and ``q`` for phase 7. They are
+taken from the arithmetic ahead of its registers (``margin_next``,
+``product_sum[0]`` and ``term_q``, which has no register of its own), and
+join the early operand, which is zero in those phases, in the last gate
+before ``operand_y``. No decode of ``phase`` lies in front of the partial
+products, and the schedule above, the issue slots and every output cycle
+are unchanged by the registers.
+
+Until run 15 the operands were selected by ``phase`` in the first stage's
+own cycle, a decode and an eight-way multiplexer ahead of the 16 x 8 partial
+products. That path was the worst of every placement from run 05 on and of
+the sign-off of run 11 (-3.359 ns, with the ECO stage's timing repair
+off). In the placement of run 15, the first with wire estimates
+matched to the extraction, it was every failing path, at -0.166 ns with the
+placement stage's 1.375 ns of uncertainty, where the specification's stage
+margins require zero or better. With the operands registered the same
+placement flow gives the unit's worst path +1.36 ns, from ``operand_y`` into
+the partial products.
+
+Two operands need care one cycle ahead. The record buffer is read up to
+phase 4 (``zv`` for phase 5), and a new record reaches it at the end of
+phase 5 at the earliest, so the issued candidate's record is still there.
+The squared cut of phase 4, which the event's first candidate uses through
+``mcorr_square``, is loaded at the end of phase 3, and for the first
+candidate that edge can be the one of ``kin_start``. The cut operands are
+therefore taken from the set of the incoming event (``kin_set``) while
+``kin_start`` is high. The testbench's workload run fails without this.
+
 Memories
 --------
 
@@ -386,7 +479,7 @@ synthesis maps no array that is written on several clocks to flops.
      - 4
    * - ``u_kinematics``
      - record buffer (127), the registers of each of the eight phases (29
-       to 92), each write-back queue entry (21)
+       to 70), each write-back queue entry (21)
      - ``read_wait2``, ``phase``, a push into the entry
      - 11
    * - ``u_formatter``

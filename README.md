@@ -31,7 +31,7 @@ Figures are from run 11 (runs/11-first-route.rst), made with the flow of commit 
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), its review table (doc/design_review.rst) and the integration notes; the reference model and the testbench, which passes on the RTL and on the synthesised and final netlists with the mutant and coverage checks, and the four-state reset simulation; the RTL of every unit at full size with `LANES` = 4; the whole flow from synthesis to GDS (`make signoff` rebuilds the block from a clean checkout, runs the sign-off command and the project's own scripts); the hand-off views (abstract, netlists, SDC by mode, timing model and SPEF by corner, each corner in a session of its own). In run 11 the sign-off checks of design, bench, coverage, mutants, gate-level simulation, equivalence, RTL match, structure, crossings, placement, macros, power grid, IR drop, power, corners, parasitics, constraints, exceptions and goals pass.
 
-**RTL freeze**: the RTL is frozen at commit 280a0f7, its last change. The whole run of run 11 called for no RTL change beyond the size miss below, which is area work and is left open. A later RTL change needs a reason from a report, a review item or a failing test.
+**RTL freeze**: the RTL was frozen at commit 280a0f7. The whole run of run 11 called for no RTL change beyond the size miss below, which is area work and is left open. A later RTL change needs a reason from a report, a review item or a failing test. The kinematics unit's multiplier operands have since been registered one cycle ahead of the multiplier (doc/plan.rst, Kinematics unit), because the placement timing report of run 15 put every failing path on their select by `phase` in front of the partial products, at -0.166 ns WNS and -0.40 ns TNS with the placement stage's margin. The unit's results and their cycles are unchanged, and the same placement flow now ends at +0.351 ns with no failing path.
 
 The design has one level: there is no hardened partition, so flat timing across a hierarchy does not apply.
 
