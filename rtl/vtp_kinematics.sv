@@ -81,16 +81,26 @@ module vtp_kinematics (
   logic               queue_push;
   logic               queue_tail;
 
-  logic signed [16:0] factor_x [2];
-  logic [15:0]        factor_y [2];
+  logic [2:0]         phase_next;
+  logic               set_next;
+  logic [175:96]      cuts_next;
+  logic [15:0]        dir_max_next;
+  logic [15:0]        mcorr_max_next;
+  logic signed [16:0] operand_x [2];
+  logic [15:0]        operand_y [2];
+  logic signed [16:0] early_x [2];
+  logic [15:0]        early_y [2];
+  logic [15:0]        late_y [2];
   logic [23:0]        partial_low [2];
   logic [23:0]        partial_high [2];
   logic [15:0]        partial_sign [2];
+  logic signed [32:0] product_sum [2];
   logic signed [32:0] product [2];
 
   logic signed [29:0] m2_partial;
   logic signed [29:0] m2_signed;
   logic [15:0]        m2;
+  logic signed [32:0] margin_next;
   logic signed [32:0] mcorr_margin;
   logic [31:0]        mcorr_square;
   logic [28:0]        term_a;
@@ -271,71 +281,108 @@ module vtp_kinematics (
     end
   end
 
-  // multiplier operands by phase
+  // multiplier operands, registered one cycle ahead
+  // The first candidate's squared cut can be loaded in the kin_start cycle,
+  // so the operands take the set of the incoming event there.
+  assign phase_next     = phase + 3'd1;
+  assign set_next       = kin_start ? kin_set : event_set;
+  assign cuts_next      = set_next ? cuts1 : cuts0;
+  assign dir_max_next   = cuts_next[159:144];
+  assign mcorr_max_next = cuts_next[175:160];
+
   always_comb begin
-    case (phase)
+    early_y[0] = 16'd0;
+    early_y[1] = 16'd0;
+    case (phase_next)
       3'd0: begin
-        factor_x[0] = 17'(ev);
-        factor_y[0] = 16'(ev);
-        factor_x[1] = 17'(pxv_abs);
-        factor_y[1] = 16'(pxv_abs);
+        early_x[0] = 17'(ev);
+        early_y[0] = 16'(ev);
+        early_x[1] = 17'(pxv_abs);
+        early_y[1] = 16'(pxv_abs);
       end
       3'd1: begin
-        factor_x[0] = 17'(pyv_abs);
-        factor_y[0] = 16'(pyv_abs);
-        factor_x[1] = 17'(pzv);
-        factor_y[1] = 16'(pzv);
+        early_x[0] = 17'(pyv_abs);
+        early_y[0] = 16'(pyv_abs);
+        early_x[1] = 17'(pzv);
+        early_y[1] = 16'(pzv);
       end
       3'd2: begin
-        factor_x[0] = 17'(pxv);
-        factor_y[0] = zv_unsigned;
-        factor_x[1] = 17'(xv);
-        factor_y[1] = 16'(pzv);
+        early_x[0] = 17'(pxv);
+        early_y[0] = zv_unsigned;
+        early_x[1] = 17'(xv);
+        early_y[1] = 16'(pzv);
       end
       3'd3: begin
-        factor_x[0] = 17'(pyv);
-        factor_y[0] = zv_unsigned;
-        factor_x[1] = 17'(yv);
-        factor_y[1] = 16'(pzv);
+        early_x[0] = 17'(pyv);
+        early_y[0] = zv_unsigned;
+        early_x[1] = 17'(yv);
+        early_y[1] = 16'(pzv);
       end
       3'd4: begin
-        factor_x[0] = 17'(zv_unsigned);
-        factor_y[0] = 16'(pzv);
-        factor_x[1] = 17'(mcorr_max);
-        factor_y[1] = mcorr_max;
+        early_x[0] = 17'(zv_unsigned);
+        early_y[0] = 16'(pzv);
+        early_x[1] = 17'(mcorr_max_next);
+        early_y[1] = mcorr_max_next;
       end
       3'd5: begin
-        factor_x[0] = 17'(zv_unsigned);
-        factor_y[0] = mcorr_margin[15:0];
-        factor_x[1] = 17'(zv_unsigned);
-        factor_y[1] = mcorr_margin[31:16];
+        early_x[0] = 17'(zv_unsigned);
+        early_x[1] = 17'(zv_unsigned);
       end
       3'd6: begin
-        factor_x[0] = 17'(dir_max);
-        factor_y[0] = product[0][15:0];
-        factor_x[1] = 17'(dir_max);
-        factor_y[1] = 16'(product[0][28:16]);
+        early_x[0] = 17'(dir_max_next);
+        early_x[1] = 17'(dir_max_next);
       end
       default: begin
-        factor_x[0] = 17'(mcorr_max);
-        factor_y[0] = term_q[15:0];
-        factor_x[1] = 17'(mcorr_max);
-        factor_y[1] = 16'(term_q[29:16]);
+        early_x[0] = 17'(mcorr_max_next);
+        early_x[1] = 17'(mcorr_max_next);
       end
     endcase
+  end
+
+  // The second factors of phases 5 to 7 are written only in the cycle
+  // before, so they are taken from the arithmetic ahead of their registers.
+  // The early operand is zero in those phases and joins them in the last gate.
+  always_comb begin
+    case (phase_next)
+      3'd5: begin
+        late_y[0] = margin_next[15:0];
+        late_y[1] = margin_next[31:16];
+      end
+      3'd6: begin
+        late_y[0] = product_sum[0][15:0];
+        late_y[1] = 16'(product_sum[0][28:16]);
+      end
+      3'd7: begin
+        late_y[0] = term_q[15:0];
+        late_y[1] = 16'(term_q[29:16]);
+      end
+      default: begin
+        late_y[0] = 16'd0;
+        late_y[1] = 16'd0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    operand_x[0] <= early_x[0];
+    operand_y[0] <= early_y[0] | late_y[0];
+    operand_x[1] <= early_x[1];
+    operand_y[1] <= early_y[1] | late_y[1];
   end
 
   // two-stage 17 x 16 multipliers: partial products, then their sum
   for (genvar m = 0; m < 2; m++) begin : g_mult
     always_ff @(posedge clk) begin
-      partial_low[m]  <= factor_x[m][15:0] * factor_y[m][7:0];
-      partial_high[m] <= factor_x[m][15:0] * factor_y[m][15:8];
-      partial_sign[m] <= factor_x[m][16] ? factor_y[m] : 16'd0;
+      partial_low[m]  <= operand_x[m][15:0] * operand_y[m][7:0];
+      partial_high[m] <= operand_x[m][15:0] * operand_y[m][15:8];
+      partial_sign[m] <= operand_x[m][16] ? operand_y[m] : 16'd0;
     end
 
+    assign product_sum[m] = $signed(33'(partial_low[m]) + {1'b0, partial_high[m], 8'd0}
+                                    - {1'b0, partial_sign[m], 16'd0});
+
     always_ff @(posedge clk) begin
-      product[m] <= $signed(33'(partial_low[m]) + {1'b0, partial_high[m], 8'd0}
-                            - {1'b0, partial_sign[m], 16'd0});
+      product[m] <= product_sum[m];
     end
   end
 
@@ -348,6 +395,9 @@ module vtp_kinematics (
 
   assign q_from_a = 30'(term_a) + 30'(term_b[28:1]);
   assign q_from_b = 30'(term_b) + 30'(term_a[28:1]);
+  assign term_q   = term_a >= term_b ? q_from_a : q_from_b;
+
+  assign margin_next = $signed({1'b0, mcorr_square}) - $signed({17'd0, m2});
 
   // each register is written in one phase, on that phase's gate, and read within the next eight cycles
   logic phase_clk [8];
@@ -371,7 +421,7 @@ module vtp_kinematics (
   end
 
   always_ff @(posedge phase_clk[4]) begin
-    mcorr_margin <= $signed({1'b0, mcorr_square}) - $signed({17'd0, m2});
+    mcorr_margin <= margin_next;
     window_ok    <= m2 >= m2_lo && m2 <= m2_hi;
     term_a       <= difference_abs;
     z_ok         <= zv > 16'sd0;
@@ -384,7 +434,6 @@ module vtp_kinematics (
   end
 
   always_ff @(posedge phase_clk[6]) begin
-    term_q       <= term_a >= term_b ? q_from_a : q_from_b;
     term_ab      <= 30'(term_a) + 30'(term_b);
     mcorr_square <= product[1][31:0];
   end

@@ -33,7 +33,7 @@ Figures are from run 15 (runs/15-rebuild.rst), the rebuild with the flow and RTL
 
 Closed: the specification (doc/interface.rst, doc/plan.rst), its review tables (doc/design_review.rst) and the integration notes; the reference model and the testbench, which passes on the RTL and on the synthesised and final netlists with the mutant and coverage checks, and the four-state reset simulation; the RTL of every unit at full size with `LANES` = 4, with its clock gates behind `vtp_clock_gate`; the whole flow from synthesis to GDS (`make signoff` rebuilds the block from a clean checkout, runs the sign-off command and the project's own scripts); the hand-off views. In run 15 the sign-off checks of design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL match, structure, crossings, placement, macros, power grid, IR drop, power, corners, parasitics, constraints, exceptions and goals pass, and hold is met at every corner in both modes.
 
-**RTL freeze**: the RTL was frozen at commit 280a0f7. Two changes followed, each for a stated reason. The clock gates moved behind an RTL wrapper, as the requirements ask, before run 15. After run 15 the kinematics unit registers its multiplier operands a cycle ahead, because run 15's placement report put every failing path in its operand select (-0.166 ns with the placement margin); a placement of the new RTL alone reads +0.351 ns, and it has not been routed. The unit's outputs and their cycles are unchanged.
+**RTL freeze**: the RTL was frozen at commit 280a0f7. Two changes followed, each for a stated reason. The clock gates moved behind an RTL wrapper, as the requirements ask, before run 15. After run 15 the kinematics unit registers its multiplier operands a cycle ahead, because run 15's placement report put every failing path in its operand select (doc/plan.rst, Kinematics unit; -0.166 ns with the placement margin); a placement of the new RTL alone reads +0.351 ns, and it has not been routed. The unit's outputs and their cycles are unchanged.
 
 The design has one level: there is no hardened partition, so flat timing across a hierarchy does not apply.
 
