@@ -159,7 +159,9 @@ with 22 checks passing. Routing, antenna, DRC and electrical were open on
 their rows. Three checks failed on items that signoff/pending did not yet
 match: hold, which now passes everywhere, so its row matched nothing; a new
 LVS item at a macro's edge; and the clocks' port skew. The rows now carry
-run 15's figures.
+run 15's figures. A re-run of slack and clocks alone with the new rows
+(``--only slack,clocks``) ended with both open. LVS was not re-run with its
+new row.
 
 .. list-table:: Sign-off, run 11 and run 15
    :header-rows: 1

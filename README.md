@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Figures are from run 15 (runs/15-rebuild.rst), the rebuild with the flow and RTL of commit 02ede90: clock gates behind `vtp_clock_gate` in the RTL, wire estimates matched to the extraction, every SRAM capture register beside its pins, and timing repair after global routing and on the extracted wires. The design is **not signed off**. The whole sign-off run (`signoff run --record`) ended SIGNOFF FAIL: 22 checks passed, routing, antenna, drc and electrical were open, and lvs, slack and clocks failed on items that signoff/pending did not yet match (a new LVS fault at a macro edge, the clocks' port skew, and the hold row, which now matches nothing since hold passes). The rows have since been brought up to date with run 15's figures; runs/15-signoff.txt holds its summary and runs/signoff.csv its figures. The kinematics change that came after run 15 (below) has not been through layout.
+Figures are from run 15 (runs/15-rebuild.rst), the rebuild with the flow and RTL of commit 02ede90: clock gates behind `vtp_clock_gate` in the RTL, wire estimates matched to the extraction, every SRAM capture register beside its pins, and timing repair after global routing and on the extracted wires. The design is **not signed off**. The whole sign-off run (`signoff run --record`) ended SIGNOFF FAIL: 22 checks passed, routing, antenna, drc and electrical were open, and lvs, slack and clocks failed on items that signoff/pending did not yet match (a new LVS fault at a macro edge, the clocks' port skew, and the hold row, which now matches nothing since hold passes). The rows have since been brought up to date with run 15's figures, and a re-run of slack and clocks alone (`--only slack,clocks`) with them ends with both open; LVS was not re-run with its new row; runs/15-signoff.txt holds its summary and runs/signoff.csv its figures. The kinematics change that came after run 15 (below) has not been through layout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
