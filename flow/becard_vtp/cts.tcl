@@ -32,10 +32,38 @@ repair_clock_inverters
 # choice (20 within 50 um, and none at all on the gated nets) 852 clock pins
 # of run 11 were over 150 ps at tt, on leaf nets of 9 to 37 registers spread
 # over the intake, the configuration and the ring.
+# The builder counts the clock gates as macro sinks and by default groups
+# them in fours up to 960 um across, so the gated registers came late and
+# the latency balancing padded the rest. The gates are clustered like the
+# registers instead (arrival spread at placement 2.27 to 1.56 ns at ss).
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+    -macro_clustering_size 16 -macro_clustering_max_diameter 40 \
     -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
+
+# The builder puts each root at the middle of its sinks and leaves the wire
+# from the port to it, 800 um for clk and 1,300 um for ring_clk, to the
+# port's driver (1.3 ns of slew on ring_clk). A root-size buffer at each
+# clock port drives that wire instead.
+set core [$block getCoreArea]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        set box [[$block findBTerm $name] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / 1000.0}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / 1000.0}]
+        insert_buffer -buffer_cell $clock_root_buffer -net [get_nets $name] -location [list $x $y] -buffer_name ${name}_port_buffer
+    }
+}
+
+# The builder's own wire limit (2,097 um) leaves leaf nets such as one of
+# the intake's input gate spanning 2,100 um to a register placed by its
+# east-side driver (1.1 ns of slew at ss). Clock wires are buffered every
+# 300 um instead (248 to 50 clock pins over 0.3 ns at ss, on run 15's
+# placement).
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 300
 
 # Each SRAM clock pin joins the leaf net of the nearest register that no
 # clock gate feeds, so the macro is clocked with its capture registers.

@@ -42,6 +42,16 @@ set repair $eco_repair
 if {$repair} {
     lassign [snapshot] cells_before nets_before
 
+    # With only SPEF read, the repair times every net that it creates or
+    # changes with no wire at all (EST-0027), which in run 15 hid 0.96 ns of
+    # setup and left 806 slew misses. Placement estimates are set first and
+    # the extraction is read over them, so unchanged nets keep their
+    # extracted parasitics and changed nets are estimated.
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/5_2_route_$corner.spef
+    }
+
     # Repair on the extracted slack: slew and capacitance first, since the
     # routed nets are longer than the placement's estimate that the earlier
     # stages repaired to, then setup and hold.

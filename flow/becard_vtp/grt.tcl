@@ -79,6 +79,14 @@ proc overflow_summary {congestion summary} {
 }
 
 route_globally 5_1_grt -verbose
+
+# Diodes go in before the timing repair, which then sees their load. Added
+# after it, in run 15, they cost 0.47 ns of setup slack. The SRAM copy of
+# the LEF gives its inputs an antenna gate area, so the nets into the macros
+# are repaired too. The repair's own rerouting stops on the overflow at the
+# SRAM top edges unless congestion is allowed.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement
 estimate_parasitics -global_routing
 timing_report 5_1_grt_routed
 
@@ -99,12 +107,6 @@ check_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_1_grt_incremental_congestion.rpt
 estimate_parasitics -global_routing
 timing_report 5_1_grt_repaired
-
-# The SRAM copy of the LEF gives its inputs an antenna gate area, so the
-# nets into the macros are repaired too. The repair's own rerouting stops
-# on the overflow at the SRAM top edges unless congestion is allowed.
-repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
-check_placement
 check_antennas -report_file $report_dir/5_1_grt_antennas.rpt
 
 global_connect
