@@ -146,7 +146,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 
 # last timing repair on the extracted wires of the routed block
 
-ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(BLOCK)/eco.tcl flow/lib/extract.tcl $(OPENROAD_INPUTS)
+ECO_INPUTS := $(BUILD)/5_2_route.odb flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/port_skew.tcl flow/lib/extract.tcl $(OPENROAD_INPUTS)
 
 eco: $(BUILD)/5_3_eco.odb
 

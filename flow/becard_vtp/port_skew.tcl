@@ -1,0 +1,92 @@
+# Port registers of a clock: those that an input or output of the block
+# reaches through logic alone, clock gates left out.
+proc port_registers {clock inputs outputs} {
+    global clock_gate_cell
+    set registers {}
+    foreach port [get_ports -quiet $inputs] {
+        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin [get_property $path endpoint]
+            if {![get_property $pin is_port]} { dict set registers [get_full_name [$pin instance]] 1 }
+        }
+    }
+    foreach port [get_ports -quiet $outputs] {
+        foreach path [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin [get_property $path startpoint]
+            if {![get_property $pin is_port]} { dict set registers [get_full_name [$pin instance]] 1 }
+        }
+    }
+    set pins {}
+    foreach name [dict keys $registers] {
+        set pin [get_pins -quiet $name/CLK]
+        if {$pin eq "" || [get_property [$pin instance] ref_name] eq $clock_gate_cell} continue
+        if {[late_arrival $pin $clock slow] eq ""} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# latest rising arrival of a clock at a pin in one scene, with the derate
+proc late_arrival {pin clock scene} {
+    set latest {}
+    foreach vertex [$pin vertices] {
+        set iterator [$vertex path_iterator rise max]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            if {![regexp {^\S+ (\S+) \^max (\S+) \^ \(clock prop\)} [$path tag] -> path_scene path_clock]} continue
+            if {$path_clock ne $clock || $path_scene ne $scene} continue
+            set time [expr {[$path arrival] * 1e9}]
+            if {$latest eq "" || $time > $latest} { set latest $time }
+        }
+        $iterator finish
+    }
+    return $latest
+}
+
+# Delays the clock of every port register that arrives more than the window
+# before the latest one, a buffer on its leaf net at a time, so that all of
+# them lie within the window and therefore within it of their mean.
+proc balance_port_registers {clock inputs outputs window buffer report} {
+    set pins [port_registers $clock $inputs $outputs]
+    set file [open $report w]
+    set inserted 0
+    for {set round 1} {$round <= 8} {incr round} {
+        sta::worst_slack_cmd max
+        set times {}
+        foreach pin $pins { lappend times [list [late_arrival $pin $clock slow] $pin] }
+        set times [lsort -real -index 0 $times]
+        set latest [lindex $times end 0]
+        set sum 0.0
+        foreach entry $times { set sum [expr {$sum + [lindex $entry 0]}] }
+        puts $file [format "round %d: %d port registers of %s, %.3f to %.3f ns at slow (%s), mean %.3f" $round [llength $times] $clock [lindex $times 0 0] $latest [get_full_name [lindex $times end 1]] [expr {$sum / [llength $times]}]]
+
+        # A buffer serves the early registers of one leaf net within one
+        # 80 um square, so that it drives no long wire.
+        set groups {}
+        foreach entry $times {
+            lassign $entry time pin
+            if {$time >= $latest - $window} break
+            lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+            set key [list [get_full_name [get_nets -of_objects $pin]] [expr {$x / 80000}] [expr {$y / 80000}]]
+            dict lappend groups $key $pin
+        }
+        if {![dict size $groups]} break
+        dict for {key loads} $groups {
+            set net [lindex $key 0]
+            set x 0.0
+            set y 0.0
+            foreach load $loads {
+                lassign [[sta::sta_to_db_inst [$load instance]] getLocation] lx ly
+                set x [expr {$x + $lx / 1000.0}]
+                set y [expr {$y + $ly / 1000.0}]
+            }
+            set count [llength $loads]
+            insert_buffer -buffer_cell $buffer -net [get_nets $net] -load_pins $loads \
+                -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name port_skew_buffer
+            incr inserted
+            puts $file "  [llength $loads] registers on $net delayed"
+        }
+    }
+    puts $file "$inserted buffers"
+    close $file
+    return $inserted
+}
