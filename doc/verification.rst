@@ -127,13 +127,17 @@ with what was found about each. None was removed by changing the design.
        assertions, and a decision without its results would show as wrong
        counts. The model reaches the mutant's extra result at step 3 (cover)
        and refutes a copy with ``busy`` stuck at 0 at step 7. The induction
-       over 4 steps, with lemmas that every register but ``busy``,
-       ``kres_valid`` and the formatter's bank 0 is alike in both copies,
-       still fails on a lemma about the formatter's match pipeline (the
-       indices in flight are valid and distinct), which its free inputs can
-       break. ABC's PDR did not finish within 15 minutes on the same model.
-       ``make mutant-proof`` therefore ends with ``MUTANT_PROOF FAIL`` until
-       that lemma is proved.
+       over 4 steps carries lemmas that every register but ``busy``,
+       ``kres_valid`` and the formatter's bank 0 is alike in both copies
+       (the multiplier operand registers included), that each index in the
+       formatter's match pipeline names a valid entry whose due time is
+       exactly one, two or three edges behind the timer, and that
+       ``kres_valid`` is never high with ``busy`` in either copy. The base
+       case passes. The induction step is undecided: Yices did not answer
+       within 30 minutes at depth 4, nor within 15 minutes at depths 2 and
+       3. The likely cost is the kinematics arithmetic, which the model
+       holds twice. ``make mutant-proof`` gives the task 10 minutes, so it
+       ends ``busy_reset: TIMEOUT`` and ``MUTANT_PROOF FAIL``.
    * - ``u_record.grow_item`` never reset (default draw before the clock
        gates were instantiated in the RTL)
      - Proved to change no output (``make mutant-proof``). The mutant
@@ -156,13 +160,14 @@ with what was found about each. None was removed by changing the design.
        between two ``clk`` edges, which only the test-mode bypass can pass,
        is not covered. The same model, given one reset and one event, finds
        a changed write at cycle 375 for a copy with ``grow_item`` stuck at 1,
-       a mutant that changes the writes. ``make mutant-proof`` takes about a
-       minute and is not part of CI. The proof was made before the clock
-       gates were instantiated in the RTL. On the gated RTL its three tasks
-       stop with errors before they prove anything: the lane proof does not
-       read ``vtp_clock_gate.sv``, and the other two meet gated clocks, which
-       they model only with ``multiclock on``. It therefore stands for the
-       ungated RTL only.
+       a mutant that changes the writes. On that RTL the tasks took about a
+       minute. The proof was made before the clock
+       gates were instantiated in the RTL, and the mutant is not in the
+       default draw on the gated RTL. On the gated RTL its three tasks stop
+       with errors before they prove anything: the lane proof does not read
+       ``vtp_clock_gate``, and the other two meet gated clocks, which
+       SymbiYosys models only with ``multiclock on``. The proof therefore
+       stands for the ungated RTL only.
    * - A growth-anchor read one cycle later (seed 2)
      - Moves the read within the same pass; only internal timing changes.
        Not proved.

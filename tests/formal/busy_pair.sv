@@ -167,7 +167,8 @@ module busy_pair (
                     `KIN(read_wait1) && `KIN(read_wait2) && `KIN(wait_slot) && `KIN(record_full) &&
                     `KIN(record_slot) && `KIN(xv) && `KIN(yv) && `KIN(zv) && `KIN(pxv) && `KIN(pyv) &&
                     `KIN(pzv) && `KIN(ev) && `KIN(pxv_abs) && `KIN(pyv_abs) && `KIN(phase) &&
-                    `KIN(slot_current) && `KIN(slot_previous) && `KIN(partial_low[0]) &&
+                    `KIN(slot_current) && `KIN(slot_previous) && `KIN(operand_x[0]) && `KIN(operand_x[1]) &&
+                    `KIN(operand_y[0]) && `KIN(operand_y[1]) && `KIN(partial_low[0]) &&
                     `KIN(partial_low[1]) && `KIN(partial_high[0]) && `KIN(partial_high[1]) &&
                     `KIN(partial_sign[0]) && `KIN(partial_sign[1]) && `KIN(product[0]) &&
                     `KIN(product[1]) && `KIN(m2_partial) && `KIN(mcorr_ok) && `KIN(m2_signed) &&
@@ -236,13 +237,25 @@ module busy_pair (
                         && g_copy[0].u_kinematics.queue_count == 2'd0 && !kres_valid[0]
                         && !kres_region[0][0] && !design_ready;
   assign busy_ok      = `KIN(busy) || (g_copy[1].u_kinematics.busy && design_idle);
-  assign result_ok    = kres_valid[0] == kres_valid[1]
-                        || (kres_valid[1] && !kres_region[0][0] && !design_ready);
+  assign result_ok    = (kres_valid[0] == kres_valid[1]
+                         || (kres_valid[1] && !kres_region[0][0] && !design_ready
+                             && !g_copy[0].u_kinematics.busy))
+                        && !(kres_valid[0] && g_copy[0].u_kinematics.busy)
+                        && !(kres_valid[1] && g_copy[1].u_kinematics.busy);
   assign bank0_taken  = (g_copy[0].u_formatter.match2_results
                          && !g_copy[0].u_formatter.entry_region[g_copy[0].u_formatter.match2_index][0])
                         || (g_copy[0].u_formatter.match3_results
                             && !g_copy[0].u_formatter.entry_region[g_copy[0].u_formatter.match3_index][0]);
-  assign queue_ok     = (g_copy[0].u_formatter.match2_valid || !g_copy[0].u_formatter.match2_results)
+  assign queue_ok     = (!g_copy[0].u_formatter.match1_valid
+                         || g_copy[0].u_formatter.entry_due[g_copy[0].u_formatter.match1_index]
+                            == 11'(g_copy[0].u_formatter.timer - 11'd1))
+                        && (!g_copy[0].u_formatter.match2_valid
+                            || g_copy[0].u_formatter.entry_due[g_copy[0].u_formatter.match2_index]
+                               == 11'(g_copy[0].u_formatter.timer - 11'd2))
+                        && (!g_copy[0].u_formatter.match3_valid
+                            || g_copy[0].u_formatter.entry_due[g_copy[0].u_formatter.match3_index]
+                               == 11'(g_copy[0].u_formatter.timer - 11'd3))
+                        && (g_copy[0].u_formatter.match2_valid || !g_copy[0].u_formatter.match2_results)
                         && (g_copy[0].u_formatter.match3_valid || !g_copy[0].u_formatter.match3_results)
                         && (!g_copy[0].u_formatter.match1_valid
                          || g_copy[0].u_formatter.entry_valid[g_copy[0].u_formatter.match1_index])

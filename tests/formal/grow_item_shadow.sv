@@ -3,6 +3,7 @@ module grow_item_shadow #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [2:0]    bus_kind,
   input  logic [4:0]    bus_rank,
@@ -41,6 +42,7 @@ module grow_item_shadow #(
   vtp_lane_record u_mutant (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .bus_kind    (bus_kind),
     .bus_rank    (bus_rank),
     .bus_data    (bus_data),
@@ -158,6 +160,7 @@ endmodule
 bind becard_vtp grow_item_shadow #(.LANES(LANES)) u_shadow (
   .clk         (clk),
   .rst_n       (core_rst_n),
+  .scan_en     (scan_en),
   .bus_kind    (bus_kind),
   .bus_rank    (bus_rank),
   .bus_data    (bus_data[127:56]),

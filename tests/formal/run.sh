@@ -135,7 +135,7 @@ SBY
 busy_never_reset="connect -port \$driver\$g_copy[1].u_kinematics.busy \ALOAD 1'1"
 busy_task busy_reset "mode prove
 depth 4
-timeout 1800" "smtbmc yices" "$busy_never_reset"
+timeout 600" "smtbmc yices" "$busy_never_reset"
 
 # its extra result after a reset between two edges is reachable in the model
 busy_task busy_cover "mode cover
