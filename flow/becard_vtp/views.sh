@@ -1,16 +1,16 @@
 #!/bin/bash
 # usage: flow/becard_vtp/views.sh
 # BLOCK, KIT_DIR, OUT_DIR and THREADS come from the environment as for the
-# flow's stages, with SPEF_SLOW and SPEF_FAST, the final database's
-# extraction at each corner. FINAL_DB names another database than
-# OUT_DIR/6_final.odb. The views are written to OUT_DIR/views.
+# flow's stages, with SPEF_SLOW, SPEF_TYPICAL and SPEF_FAST, the final
+# database's extraction at each view corner. FINAL_DB names another database
+# than OUT_DIR/6_final.odb. The views are written to OUT_DIR/views.
 set -euo pipefail
 
-for variable in BLOCK KIT_DIR OUT_DIR THREADS SPEF_SLOW SPEF_FAST; do
+for variable in BLOCK KIT_DIR OUT_DIR THREADS SPEF_SLOW SPEF_TYPICAL SPEF_FAST; do
     [ -n "${!variable:-}" ] || { echo "views: $variable is not set" >&2; exit 1; }
 done
 final_db=${FINAL_DB:-$OUT_DIR/6_final.odb}
-for file in "$final_db" "$SPEF_SLOW" "$SPEF_FAST"; do
+for file in "$final_db" "$SPEF_SLOW" "$SPEF_TYPICAL" "$SPEF_FAST"; do
     [ -f "$file" ] || { echo "views: missing $file" >&2; exit 1; }
 done
 views=$OUT_DIR/views
@@ -46,35 +46,57 @@ for sdc in "constraints/${BLOCK}_"*.sdc; do
 done
 
 # timing models and parasitics, a session for each corner
-corners=$(tclsh <<EOF
-source flow/$BLOCK/config.tcl
-dict for {corner library} \$corner_libs {
-    puts "\$corner [string map [list \$std_prefix {} .lib {}] \$library]"
-}
-EOF
-)
-while read -r corner pvt; do
-    run "$logs/views_$corner.log" env CORNER="$corner" "${openroad[@]}" "flow/$BLOCK/views_lib.tcl"
-    declare "library_$corner=$views/${BLOCK}_$pvt.lib"
-done <<< "$corners"
+for corner in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do
+    run "$logs/views_${corner%:*}.log" env CORNER="${corner%:*}" PVT="${corner#*:}" \
+        "${openroad[@]}" "flow/$BLOCK/views_lib.tcl"
+done
+models=("$views/${BLOCK}_ss_100C_1v60.lib" "$views/${BLOCK}_tt_025C_1v80.lib" "$views/${BLOCK}_ff_n40C_1v95.lib")
 
-# Clock-to-output of every registered output, as the first point of each
-# rising-edge arc's cell_rise table. A fast model that is not faster than
-# the slow one was written with the slow corner loaded.
-clock_to_output() {
-    awk '/^ *pin\("/ { split($0, part, "\""); pin = part[2] }
-         /timing_type : rising_edge;/ { arc = 1 }
-         arc && /values\("/ { split($0, part, "\""); split(part[2], value, ","); print pin, value[1]; arc = 0 }' "$1"
+# Insertion delay of each clock pin (min and max, rise and fall) and the
+# clock-to-output of every registered output (first point of each arc's
+# cell_rise table), one line per item and a column per model. A model that
+# is not faster than the one of the slower corner was written with another
+# corner loaded.
+model_delays() {
+    awk '/^ *pin\("/ { split($0, part, "\""); pin = part[2]; kind = "" }
+         /timing_type : (min|max)_clock_tree_path;/ { kind = $3; sub(/;/, "", kind) }
+         /timing_type : rising_edge;/ { kind = "clock_to_output" }
+         kind != "" && /cell_(rise|fall)\(/ { edge = ($1 ~ /rise/) ? "rise" : "fall" }
+         kind != "" && /values\("/ {
+             split($0, part, "\""); split(part[2], value, ",")
+             if (kind == "clock_to_output") { if (edge == "rise") print pin, kind, value[1] }
+             else print pin, kind "_" edge, value[1]
+             if (kind == "clock_to_output" || edge == "fall") kind = ""
+         }' "$1"
 }
-paste <(clock_to_output "$library_slow") <(clock_to_output "$library_fast") > "$logs/views_clock_to_output.txt"
-arcs=$(wc -l < "$logs/views_clock_to_output.txt")
+model_delays "${models[0]}" > "$logs/views_delays_slow.txt"
+model_delays "${models[1]}" > "$logs/views_delays_typical.txt"
+model_delays "${models[2]}" > "$logs/views_delays_fast.txt"
+paste -d' ' "$logs/views_delays_slow.txt" "$logs/views_delays_typical.txt" "$logs/views_delays_fast.txt" \
+    > "$logs/views_delays.txt"
+if awk '$1 != $4 || $1 != $7 || $2 != $5 || $2 != $8 { bad = 1 } END { exit !(bad || NR == 0) }' "$logs/views_delays.txt"; then
+    echo "views: the models' clock and output arcs do not line up, see $logs/views_delays.txt" >&2
+    exit 1
+fi
+for clock in clk ring_clk; do
+    count=$(awk -v clock="$clock" '$1 == clock && $2 ~ /clock_tree_path/ && $3 > 0 && $6 > 0 && $9 > 0' \
+        "$logs/views_delays.txt" | wc -l)
+    if [ "$count" -ne 4 ]; then
+        echo "views: $clock lacks a min and max insertion delay, rise and fall, in some model" >&2
+        exit 1
+    fi
+    awk -v clock="$clock" '$1 == clock && $2 ~ /clock_tree_path/ {
+        printf "views: %s %s insertion %.3f ns at ss, %.3f at tt, %.3f at ff\n", clock, $2, $3, $6, $9 }' \
+        "$logs/views_delays.txt"
+done
+if awk '!($3 > $6 && $6 > $9) { print; bad = 1 } END { exit !bad }' "$logs/views_delays.txt" >&2; then
+    echo "views: the tt model does not lie between the ss and ff models on the arcs above" >&2
+    exit 1
+fi
+arcs=$(awk '$2 == "clock_to_output"' "$logs/views_delays.txt" | wc -l)
 if [ "$arcs" -eq 0 ]; then
-    echo "views: no clock-to-output arcs in $library_slow and $library_fast" >&2
+    echo "views: no clock-to-output arcs in the models" >&2
     exit 1
 fi
-if awk '$1 != $3 || $4 >= $2 { print; bad = 1 } END { exit !bad }' "$logs/views_clock_to_output.txt" >&2; then
-    echo "views: the fast model is not faster than the slow one on the arcs above" >&2
-    exit 1
-fi
-echo "views: $arcs clock-to-output arcs, each faster in $(basename "$library_fast") than in $(basename "$library_slow")"
+echo "views: $arcs clock-to-output arcs and both clocks' insertion delays, each ss > tt > ff"
 finished=1
