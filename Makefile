@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all kit synth floorplan place cts grt route eco final picture final-picture ir-estimate check-floorplan signoff-early \
-	gds views signoff correlation stage-margins check-final \
+	gds views views-commit model-check signoff correlation stage-margins check-final \
 	model-test cases bench mutants mutant-proof reset-x sram-select scan-shift ci clean-flow FORCE
 
 BLOCK := becard_vtp
@@ -194,28 +194,66 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.hash
 	$(FLOW_ENV) bash flow/lib/stream.sh $(BUILD)/6_final.odb $@ > $(LOGS)/6_final_gds.log 2>&1 \
 		|| { tail -30 $(LOGS)/6_final_gds.log; exit 1; }
 
+# Extraction of the final database at the three view corners, with the
+# kit's rules and via resistance. It is the views' own, so that they are
+# built ahead of the sign-off run that compares them with views/.
+FINAL_DB := $(BUILD)/6_final.odb
+VIEWS_PARASITICS := $(BUILD)/parasitics
+VIEWS_PVTS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_SPEF_FILES := $(foreach pvt,$(VIEWS_PVTS),$(VIEWS_PARASITICS)/$(pvt).spef)
+VIEWS_ENV := $(FLOW_ENV) FINAL_DB=$(FINAL_DB)
+PARASITICS_INPUTS := $(FINAL_DB) flow/$(BLOCK)/views_spef.tcl flow/lib/setup.tcl flow/$(BLOCK)/config.tcl \
+	$(RC_RULES).max.calibre $(RC_RULES).nom.calibre $(RC_RULES).min.calibre $(TECH_LEF)
+
+$(BUILD)/parasitics.hash: $(FINAL_DB) FORCE
+	@$(STAMP) $@ $(PARASITICS_INPUTS)
+
+$(VIEWS_PARASITICS)/done: $(BUILD)/parasitics.hash
+	@mkdir -p $(LOGS)
+	rm -f $@
+	$(VIEWS_ENV) PARASITICS_DIR=$(VIEWS_PARASITICS) $(OPENROAD) flow/$(BLOCK)/views_spef.tcl > $(LOGS)/views_spef.log 2>&1 \
+		|| { tail -30 $(LOGS)/views_spef.log; exit 1; }
+	@grep "^views: " $(LOGS)/views_spef.log
+	touch $@
+
 # hand-off views: abstract, timing model per corner, netlists, SDC per mode,
-# SPEF per corner; the parasitics are the sign-off run's extraction
-VIEWS_SPEF := SPEF_SLOW=$(PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(PARASITICS)/ff_n40C_1v95.spef
-VIEWS_INPUTS := $(BUILD)/6_final.odb $(PARASITICS)/ss_100C_1v60.spef $(PARASITICS)/ff_n40C_1v95.spef \
-	flow/$(BLOCK)/views.sh flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_sdc.tcl flow/$(BLOCK)/views_lib.tcl \
-	constraints/$(BLOCK)_shift.sdc $(OPENROAD_INPUTS)
+# SPEF per corner
+VIEWS_SPEF := SPEF_SLOW=$(VIEWS_PARASITICS)/ss_100C_1v60.spef SPEF_TYPICAL=$(VIEWS_PARASITICS)/tt_025C_1v80.spef \
+	SPEF_FAST=$(VIEWS_PARASITICS)/ff_n40C_1v95.spef
+VIEWS_INPUTS := $(FINAL_DB) $(VIEWS_SPEF_FILES) \
+	flow/$(BLOCK)/views.sh flow/$(BLOCK)/views.tcl flow/$(BLOCK)/views_abstract.tcl flow/$(BLOCK)/views_sdc.tcl \
+	flow/$(BLOCK)/views_lib.tcl constraints/$(BLOCK)_shift.sdc $(OPENROAD_INPUTS)
 
 views: $(BUILD)/views/done
 
-$(BUILD)/views.hash: $(BUILD)/6_final.odb FORCE
+$(BUILD)/views.hash: $(VIEWS_PARASITICS)/done FORCE
 	@$(STAMP) $@ $(VIEWS_INPUTS)
 
 $(BUILD)/views/done: $(BUILD)/views.hash
-	$(FLOW_ENV) $(VIEWS_SPEF) bash flow/$(BLOCK)/views.sh
+	$(VIEWS_ENV) $(VIEWS_SPEF) bash flow/$(BLOCK)/views.sh
 	touch $@
 
-# Whole sign-off from the committed files: the layout to GDS, the command,
-# then the project's own scripts, each of which runs whatever the others give.
+# The abstract and the timing models are committed in views/, and sign-off
+# holds them equal to the ones just built.
+COMMITTED_VIEWS := $(BLOCK).lef $(foreach pvt,$(VIEWS_PVTS),$(BLOCK)_$(pvt).lib)
+
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(COMMITTED_VIEWS)) views/
+
+# the timing model in a small top against the routed block, at ss and ff
+model-check: views
+	$(VIEWS_ENV) MODEL_DIR=$(BUILD)/views SPEF_DIR=$(VIEWS_PARASITICS) CHECK_DIR=$(BUILD)/model_check \
+		bash scripts/model_check.sh
+
+# Whole sign-off from the committed files: the layout to GDS, the views that
+# the command compares with views/, the command, then the project's own
+# scripts, each of which runs whatever the others give.
 signoff: gds
 	status=0; \
-	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
 	$(MAKE) views || status=1; \
+	signoff run signoff/$(BLOCK).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) model-check || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) sram-select || status=1; \

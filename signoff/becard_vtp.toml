@@ -73,3 +73,13 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1_reg", "u_ring_reset_sync.stage2_reg"]
 reason = "ring reset, asserted asynchronously and released through its own two-stage reset synchroniser"
+
+# the hand-off abstract and timing models, built by 'make views' and
+# copied into views/ by 'make views-commit'
+[[rebuilt]]
+committed = "views/becard_vtp.lef"
+built = "build/becard_vtp/views/becard_vtp.lef"
+
+[[rebuilt]]
+committed = "views/becard_vtp_*.lib"
+built = "build/becard_vtp/views/becard_vtp_*.lib"
