@@ -1,14 +1,151 @@
 Integration notes
 =================
 
-``becard_vtp`` is delivered as one hard block with its own power grid up to
-met4 and met5 straps, eight SRAM macros inside, and the pins of the interface
-document on three edges. This page lists what the chip level must provide and
-may assume. What is seen at the ports is specified in the interface document;
-the plan gives the floorplan and clocking.
+``becard_vtp`` is delivered as one hard block with its own power grid on
+met1, met4 and met5, eight SRAM macros inside, and its signal pins on the
+west, east and south edges. What is seen at the ports is specified in the
+interface document (doc/interface.rst), and the plan gives the floorplan and
+clocking. This page gives what the chip level must provide and may assume.
+Its figures are those of run 15 (runs/15-rebuild.rst), which is **not
+signed off**. The last section lists what is open.
 
-Clocks and resets
------------------
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 2,514.82 x 1,572.16 um, origin at the lower left corner
+   * - Core
+     - (10.58, 10.88) to (2,504.24, 1,561.28) um
+   * - Obstruction in the abstract
+     - li1 and met1 to met5 over the whole width, from y = 0 to
+       1,562.88 um
+   * - Signal layers inside
+     - met1 to met4
+   * - Macros
+     - eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` in R0, in two rows:
+       the track store at y = 182.9 to 580.4 um and the candidate store at
+       y = 1,142.0 to 1,539.5 um, each row from x = 295.78 to 2,348.76 um
+
+Pins
+----
+
+Every signal pin is on the die edge. The pins of one group fill a run of
+evenly spaced slots without a gap. Within a group the bit order is the one
+that the pin placer chose for the run, and it changes from run to run, so the
+chip must take each bit's position from the LEF abstract of the release
+(``make views``). Positions below are the centre of the pin along its edge.
+
+.. list-table:: Signal pins, run 15
+   :header-rows: 1
+   :widths: 30 8 8 14 40
+
+   * - Pins
+     - Edge
+     - Layer
+     - Pin size (um)
+     - Position (um)
+   * - ``trk_data[95:0]``, ``trk_tag[7:0]``, ``trk_valid``, ``trk_sof``,
+       ``trk_eof`` (107)
+     - west
+     - met3
+     - 0.80 x 0.30
+     - y = 31.62 + 1.36 k, k = 0 to 106. ``trk_sof`` at 110.50,
+       ``trk_valid`` at 144.50, ``trk_eof`` at 148.58
+   * - ``dec_data[63:0]``, ``dec_valid``, ``dec_first`` (66)
+     - east
+     - met3
+     - 0.80 x 0.30
+     - y = 741.54 + 1.36 k, k = 0 to 65. ``dec_first`` at 768.74,
+       ``dec_valid`` at 820.42
+   * - ``scan_in[7:0]``
+     - south
+     - met2
+     - 0.14 x 0.48
+     - x = 629.05 + 0.92 n for ``scan_in[n]``
+   * - ``ring_*``, ``scan_out[7:0]``, ``scan_en``, ``test_mode`` (18)
+     - south
+     - met2
+     - 0.14 x 0.48
+     - x = 1,249.13 + 0.92 k, k = 0 to 17, in the order of the next table
+   * - ``clk``
+     - south
+     - met2
+     - 0.28 x 2.0
+     - x = 1,322.73, under the middle channel of the track-store row
+   * - ``rst_n``
+     - south
+     - met2
+     - 0.28 x 2.0
+     - x = 1,324.57
+
+.. list-table:: South edge slots from x = 1,249.13 um, 0.92 um apart
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Slots
+     - Pins, west to east
+   * - 0 to 8
+     - ``ring_busy``, ``scan_out[5]``, ``scan_out[2]``, ``scan_out[6]``,
+       ``scan_out[0]``, ``ring_shift``, ``ring_rst_n``, ``ring_in``,
+       ``scan_out[4]``
+   * - 9 to 17
+     - ``ring_capture``, ``ring_out``, ``scan_en``, ``scan_out[3]``,
+       ``scan_out[7]``, ``ring_clk``, ``ring_update``, ``test_mode``,
+       ``scan_out[1]``
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. The SRAMs' ``vccd1`` and ``vssd1``
+are joined to them inside the block. The block's grid is met1 rails under
+the cell rows, met4 vertical straps (1.6 um wide, 40.48 um apart) and met5
+horizontal straps, which also cross the macros and land on their met4
+supply bars.
+
+The supply pins are the met5 straps, 3.2 um wide, across the whole die
+width. They alternate 27.2 um apart, so each net repeats every 54.4 um:
+
+.. list-table:: Supply pins on met5
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Net
+     - Straps
+     - Centre lines (um)
+   * - ``VSS``
+     - 29
+     - y = 38.08 + 54.4 k, k = 0 to 28 (last at 1,561.28)
+   * - ``VDD``
+     - 28
+     - y = 65.28 + 54.4 k, k = 0 to 27 (last at 1,534.08)
+
+One more ``VDD`` strap lies over the strip above the candidate-store row,
+at y = 1,548.7 um from x = 293.14 to 2,318.74 um. It does not reach either
+edge. Since the block obstructs met5, the chip's horizontal met5 straps must
+meet the block's at the west and east edges, on the same centre lines and
+with the same nets, and must not cross the block.
+
+The sign-off's static IR drop is 0.063% on ``VDD`` (1.14 mV, at
+``u_cand_store.g_slice[3]``) and 0.058% on ``VSS`` (1.04 mV, at
+``u_track_store.g_slice[3]``), against the specification's 3% per rail.
+It takes each cell's power from the testbench's workload at tt (172.6 mW in
+all), with 9.08 mW in each SRAM (72.6 mW for the eight), above the 6 mW
+that the specification assumes. It feeds each net from all of its met5 pin
+shapes as ideal sources, along their whole length. A chip feeds the straps
+only at the block edges, so the figure is optimistic. ``make ir-estimate``
+(flow/becard_vtp/ir.tcl) feeds each strap at both ends only, on the placed
+database, but it was not run on run 15. The block's figure is the whole
+budget for one level. A chip that adds its own drop must share the 3%
+between the levels.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -17,52 +154,196 @@ Clocks and resets
    * - Port
      - Requirement at the chip level
    * - ``clk``
-     - 80 MHz in operation, 25 MHz in scan shift. Enters on the south edge
-       under the middle channel of the track-store row.
+     - 80 MHz in operation, 25 MHz in scan shift. Clocks every core
+       register and the 16 SRAM clock pins.
    * - ``ring_clk``
-     - 10 MHz, asynchronous to ``clk``; 25 MHz in scan shift. The block
+     - 10 MHz, asynchronous to ``clk``, 25 MHz in scan shift. The block
        synchronises every control that crosses between the two clocks.
-   * - ``rst_n``, ``ring_rst_n``
-     - Asynchronous assertion, any length. Each is released through a
-       two-stage synchroniser in its own domain, so the chip need not time
-       the release. In scan test (``test_mode`` high) both act directly and
-       must then be timed by the tester.
 
-The commit rule of the ring copies tolerates a skew of up to one ``clk``
-cycle between the reset of the ring's request register and that of its data
-registers. Both sit on the same synchronised ring reset inside the block, so
-nothing at the chip level affects it.
+The tree inside the block is large, and its insertion delay must be
+allowed for at the chip level. The range is the late arrival of the rising
+edge at each clock pin, with the 5% OCV derate, on the sign-off extraction
+(scripts/check_final.tcl). The mean is the sign-off's mean arrival at the
+registers, from which the port budgets below count.
+
+.. list-table:: Insertion delay, run 15 (ns)
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Clock
+     - Corner
+     - Registers
+     - SRAM clock pins
+     - Mean at the registers
+   * - ``clk``
+     - ss_100C_1v60
+     - 4.239 to 7.647
+     - 4.989 to 5.854
+     - 5.356
+   * - ``clk``
+     - tt_025C_1v80
+     - not measured
+     - not measured
+     - 2.972
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.551 to 2.719
+     - 1.855 to 2.159
+     - 1.954
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 3.700 to 4.919
+     -
+     - 3.951
+   * - ``ring_clk``
+     - tt_025C_1v80
+     - not measured
+     -
+     - 2.172
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 1.295 to 1.734
+     -
+     - 1.394
+
+The check script times the slow and fast corners only, so the typical
+corner has a mean and no range.
 
 Port timing
 -----------
 
 Every input is budgeted against a ``sky130_fd_sc_hd__buf_4`` driver and every
-output against a 10 fF load, measured from the mean clock arrival at the
-block's registers.
+output against a 10 fF load. A budget is the delay outside the block,
+measured from the mean clock arrival at the block's registers (previous
+table), and every minimum delay is 0 ns. The constraints are
+constraints/becard_vtp_func.sdc and constraints/becard_vtp_shift.sdc, and
+``make views`` writes them as read on the finished block.
 
-.. list-table::
+.. list-table:: Budgets by mode (ns)
    :header-rows: 1
+   :widths: 36 12 26 26
 
    * - Ports
-     - Edge
      - Clock
-     - Budget outside the block
+     - ``func``
+     - ``shift``
    * - ``trk_*``
-     - west
      - ``clk``
-     - input delay up to 5.0 ns
+     - input 5.0
+     - input 16.0
    * - ``dec_*``
-     - east
      - ``clk``
-     - output delay up to 6.25 ns
-   * - ``ring_*``
-     - south
+     - output 6.25
+     - output 16.0
+   * - ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_capture``
      - ``ring_clk``
-     - 40 ns in and out (16 ns in scan shift)
-   * - ``scan_*``, ``test_mode``
-     - south
-     - both
-     - 16 ns in and out in scan shift; static in operation
+     - input 40.0
+     - input 16.0
+   * - ``ring_out``, ``ring_busy``
+     - ``ring_clk``
+     - output 40.0
+     - output 16.0
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - input 5.0, output 6.25
+     - input 16.0, output 16.0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - input 40.0, output 40.0
+     - input 16.0, output 16.0
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 12.5 from the port, no hold check
+     - at most 12.5 from the port, steady through shift
+
+``clk`` has a period of 12.5 ns in ``func`` and 40 ns in ``shift``, and
+``ring_clk`` 100 ns and 40 ns. In ``shift`` every timed port has 16 ns,
+because chain 7 runs through the ring on ``ring_clk``. The scan ports carry
+no data in operation and are timed there like the functional ports of their
+chain's clock.
+
+Resets and test mode
+--------------------
+
+``rst_n`` and ``ring_rst_n`` assert asynchronously and may be of any length.
+Each is released through a two-stage synchroniser in its own domain, so the
+chip need not time the release. The interface document states what each
+reset clears and the first cycle at which each side accepts a transfer.
+The commit rule of the ring copies tolerates a skew of up to one ``clk``
+cycle between the reset of the ring's request register and that of its data
+registers. Both sit on the same synchronised ring reset inside the block,
+so nothing at the chip level affects it.
+
+``test_mode`` is static. It must be 0 in operation and 1 in scan test, and
+``scan_en`` must be 0 in operation. Neither is timed in operation. With
+``test_mode`` high both reset synchronisers are bypassed, so the reset
+inputs act directly and must be timed by the tester, every SRAM chip select
+is held inactive, and every clock gate is open while ``scan_en`` is high.
+
+Scan chains
+-----------
+
+.. list-table:: Run 15
+   :header-rows: 1
+   :widths: 12 16 18 22 32
+
+   * - Chain
+     - Clock
+     - Flops
+     - Length (um)
+     - Ports
+   * - 0
+     - ``clk``
+     - 2,197
+     - 29,487
+     - ``scan_in[0]`` to ``scan_out[0]``
+   * - 1
+     - ``clk``
+     - 2,197
+     - 24,288
+     - ``scan_in[1]`` to ``scan_out[1]``
+   * - 2
+     - ``clk``
+     - 2,197
+     - 32,182
+     - ``scan_in[2]`` to ``scan_out[2]``
+   * - 3
+     - ``clk``
+     - 2,197
+     - 30,814
+     - ``scan_in[3]`` to ``scan_out[3]``
+   * - 4
+     - ``clk``
+     - 2,197
+     - 29,999
+     - ``scan_in[4]`` to ``scan_out[4]``
+   * - 5
+     - ``clk``
+     - 2,199
+     - 29,417
+     - ``scan_in[5]`` to ``scan_out[5]``
+   * - 6
+     - ``clk``
+     - 2,197
+     - 27,708
+     - ``scan_in[6]`` to ``scan_out[6]``
+   * - 7
+     - ``ring_clk``
+     - 356
+     - 11,098
+     - ``scan_in[7]`` to ``scan_out[7]``
+
+The chains hold all 15,737 flops. No chain mixes clocks, so no lockup latch
+is needed. They are stitched by location after global placement and
+change with every run. ``make scan-shift`` shifts a pattern through every
+chain of the final netlist, and the sign-off times ``shift`` at ss and ff.
+Both passed on run 15. In operation ``scan_out`` carries no defined value.
+Capture (``test_mode`` high, ``scan_en`` low) has no constraint mode and is
+not timed.
 
 Protocol rules the chip must keep
 ---------------------------------
@@ -76,19 +357,71 @@ Protocol rules the chip must keep
 * Ring controls are ignored while ``ring_busy`` is high, so a host must wait
   for it to fall between transfers.
 
-Power
------
+SRAM model
+----------
 
-The supplies are ``VDD`` and ``VSS`` (the SRAMs' ``vccd1`` and ``vssd1`` are
-joined to them inside the block). The chip's met5 straps land on the block's
-met5 straps. The block uses the whole static IR-drop budget of 3% per rail
-assumed for one level, with 6 mW for each SRAM (an estimate, because the
-macro model is typical only). A chip that adds its own drop above the block
-must share the 3% between the levels.
+The kit's SRAM Liberty view is characterised at tt_025C_1v80 only. The flow
+and the sign-off use it at every corner with a 10% derate on the macros'
+delays. Every figure that rests on it is an estimate: the paths into and out
+of the macros, the SRAM clock-pin arrivals above, the block's power, the IR
+drop and the timing models in the views. The view's 0.04 ns slew limit on
+the address and mask pins is replaced by the design's 0.75 ns limit, and the
+flow's copy of the macro LEF adds an antenna gate area of 0.06 um\ :sup:`2`
+to every input pin, which the kit's LEF lacks.
 
 Views
 -----
 
-``make`` builds the hand-off views (GDS, LEF abstract, Liberty timing model,
-netlist, SPEF, SDC by mode) from the signed-off run. They are not built yet;
-the README says which runs exist.
+``make views`` writes the hand-off views from the final database and the
+sign-off extraction, and ``make gds`` the layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - becard_vtp.lef
+     - abstract: pins, supply straps, obstructions
+   * - becard_vtp.v, becard_vtp_pg.v
+     - netlist, without and with supply pins
+   * - becard_vtp_func.sdc, becard_vtp_shift.sdc
+     - constraints by mode, as read on the finished block
+   * - becard_vtp_ss_100C_1v60.lib, becard_vtp_ff_n40C_1v95.lib
+     - timing models at the slow and fast corners
+   * - becard_vtp_ss_100C_1v60.spef, becard_vtp_ff_n40C_1v95.spef
+     - extracted parasitics at those corners
+   * - 6_final.gds
+     - layout, with the kit's cell and SRAM layouts
+
+There is no typical-corner timing model. The views of run 15 were built, but
+their timing was not compared with the routed block's own.
+
+Not signed off
+--------------
+
+The whole sign-off run on run 15 ended SIGNOFF FAIL. Each miss below stands
+in signoff/pending with its figure.
+
+- Setup misses by 0.562 ns at ss, on three endpoints from ``trk_valid`` into
+  its input register. That register is clocked through the intake's input
+  gate 0.93 ns before the mean arrival that the port budgets count from.
+  Hold is met at every corner in both modes.
+- The registers at the ports must be clocked within 0.5 ns of the mean
+  arrival. The intake's input registers are up to 0.926 ns early at ss
+  (109 of 186 port registers over) and 0.521 ns at tt.
+- The clock tree misses its plan. Clock-pin slew reaches 1,009.5 ps at tt
+  (444 of 15,737 pins over 150 ps), the arrival spread of ``clk`` is
+  3.408 ns at ss and its latest arrival 7.647 ns, against 0.25 ns and
+  2.0 ns in the plan.
+- 806 pins break the slew limit and 20 the capacitance limit at ss, on
+  nets that the last timing repair created and timed without parasitics.
+- Routing, DRC and LVS are not clean over the top of the track store's
+  slice 3: 15 rule violations and 2 shorts in the routing check, 5 DRC
+  violations, and in LVS one short between ``VDD``, ``VSS`` and a signal
+  net and two wires touching the macro's inner met1. LVS was not run again
+  after its pending rows were brought up to date.
+- Four nets break the antenna ratio.
+- The correlation and stage-margin targets are missed (doc/correlation.rst).
+- The kinematics unit's RTL has changed since run 15 and has not been
+  through layout, so the release run will differ from these figures.
