@@ -83,5 +83,5 @@ Tools: the installed `signoff` command is the project's sign-off and is required
 | flow/ | the Tcl flow library (flow/lib), kit set-up (flow/kit) and the block's stage scripts (flow/becard_vtp) |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration and the specification's locked limits |
-| doc/ | specification (interface.rst), plan, review table, integration notes, verification |
+| doc/ | specification (interface.rst), plan, review table, integration notes, correlation record, flow reference, verification |
 | runs/ | run table and records |
