@@ -5,8 +5,8 @@ The flow takes a block from SystemVerilog to GDS with Yosys and OpenROAD,
 driven by make from the project root. It is written in Tcl and held in three
 folders: flow/lib, the library that every block shares; flow/kit, the
 scripts that build the kit set-up from the installed sky130A kit; and one
-folder for each block (flow/becard_vtp). Every stage runs in a session of
-its own, reads the database that the stage before it saved, and saves its
+folder for each block (flow/becard_vtp). Every stage runs in a tool process
+of its own, reads the database that the stage before it saved, and saves its
 own database and SDC in build/BLOCK/ and its reports in
 build/BLOCK/reports/.
 
