@@ -189,3 +189,13 @@ last whole sign-off run, as ``signoff run --record`` wrote them.
      - 132,977
      - 0.90
      - 15-rebuild.rst
+   * - 16
+     - ECO stage, stopped in its detailed routing
+     - -1.092 (detailed route, extracted)
+     - -3.844
+     - +0.06
+     - 841
+     - 100 (router, before the ECO)
+     - not recounted
+     - not recounted
+     - 16-clock-tree-eco.rst

@@ -6,7 +6,7 @@
 
 ## Targets and results
 
-Figures are from run 15 (runs/15-rebuild.rst), the rebuild with the flow and RTL of commit 02ede90: clock gates behind `vtp_clock_gate` in the RTL, wire estimates matched to the extraction, every SRAM capture register beside its pins, and timing repair after global routing and on the extracted wires. The design is **not signed off**. The whole sign-off run (`signoff run --record`) ended SIGNOFF FAIL: 22 checks passed, routing, antenna, drc and electrical were open, and lvs, slack and clocks failed on items that signoff/pending did not yet match (a new LVS fault at a macro edge, the clocks' port skew, and the hold row, which now matches nothing since hold passes). The rows have since been brought up to date with run 15's figures, and a re-run of slack and clocks alone (`--only slack,clocks`) with them ends with both open; LVS was not re-run with its new row; runs/15-signoff.txt holds its summary and runs/signoff.csv its figures. The kinematics change that came after run 15 (below) has not been through layout.
+Figures are from run 15 (runs/15-rebuild.rst), the rebuild with the flow and RTL of commit 02ede90: clock gates behind `vtp_clock_gate` in the RTL, wire estimates matched to the extraction, every SRAM capture register beside its pins, and timing repair after global routing and on the extracted wires. The design is **not signed off**. The whole sign-off run (`signoff run --record`) ended SIGNOFF FAIL: 22 checks passed, routing, antenna, drc and electrical were open, and lvs, slack and clocks failed on items that signoff/pending did not yet match (a new LVS fault at a macro edge, the clocks' port skew, and the hold row, which now matches nothing since hold passes). The rows have since been brought up to date with run 15's figures, and a re-run of slack and clocks alone (`--only slack,clocks`) with them ends with both open; LVS was not re-run with its new row; runs/15-signoff.txt holds its summary and runs/signoff.csv its figures. The kinematics change that came after run 15 (below) has been through layout only as far as run 16 (runs/16-clock-tree-eco.rst), with the flow of commit 453210c: placement +0.351 ns and clock tree +0.189 ns, both within their stage margins (run 15: -0.166 and -0.973 ns), global route -1.021 ns, detailed route -1.092 ns on the extraction, and an ECO stage whose router did not converge (1,134 violations after nine iterations), so run 16 has no final database and no sign-off run. The figures in the table are therefore still run 15's, from a flow that has changed since in the clock tree, global route and ECO stages.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -31,21 +31,24 @@ Figures are from run 15 (runs/15-rebuild.rst), the rebuild with the flow and RTL
 
 ## What is closed and what is open
 
-Closed: the specification (doc/interface.rst, doc/plan.rst), its review tables (doc/design_review.rst) and the integration notes; the reference model and the testbench, which passes on the RTL and on the synthesised and final netlists with the mutant and coverage checks, and the four-state reset simulation; the RTL of every unit at full size with `LANES` = 4, with its clock gates behind `vtp_clock_gate`; the whole flow from synthesis to GDS (`make signoff` rebuilds the block from a clean checkout, runs the sign-off command and the project's own scripts); the hand-off views. In run 15 the sign-off checks of design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL match, structure, crossings, placement, macros, power grid, IR drop, power, corners, parasitics, constraints, exceptions and goals pass, and hold is met at every corner in both modes.
+Closed: the specification (doc/interface.rst, doc/plan.rst), its review tables (doc/design_review.rst) and the integration notes; the reference model and the testbench, which passes on the RTL and on the synthesised and final netlists with the mutant and coverage checks, and the four-state reset simulation; the RTL of every unit at full size with `LANES` = 4, with its clock gates behind `vtp_clock_gate`; the whole flow from synthesis to GDS (`make signoff` rebuilds the block from a clean checkout, builds the hand-off views, runs the sign-off command and the project's own scripts; with the current flow it has not yet run to the end, since run 16 stopped in the ECO stage); the hand-off view scripts; the correlation record (doc/correlation.rst) and the flow reference (doc/flow.rst), both with run 15's figures. In run 15 the sign-off checks of design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL match, structure, crossings, placement, macros, power grid, IR drop, power, corners, parasitics, constraints, exceptions and goals pass, and hold is met at every corner in both modes.
 
 **RTL freeze**: the RTL was frozen at commit 280a0f7. Two changes followed, each for a stated reason. The clock gates moved behind an RTL wrapper, as the requirements ask, before run 15. After run 15 the kinematics unit registers its multiplier operands a cycle ahead, because run 15's placement report put every failing path in its operand select (doc/plan.rst, Kinematics unit; -0.166 ns with the placement margin); a placement of the new RTL alone reads +0.351 ns, and it has not been routed. The unit's outputs and their cycles are unchanged.
 
 The design has one level: there is no hardened partition, so flat timing across a hierarchy does not apply.
 
-Open (each is in signoff/pending with its figure):
-- setup: three endpoints from the `trk_valid` input, whose register is clocked through the intake's input gate 0.93 ns before the mean arrival that the port budgets count from;
-- the ECO stage times the nets that its repair creates without parasitics (EST-0027), since only the existing nets are in the SPEF, so its buffers on long routed nets and its hold buffers on the inputs look cheaper than they are; this gives most of the electrical misses and the -1.045 ns at the end of the stage;
-- the clock tree: the tree builder gives the 219 gates a tree of their own and balances it against the register tree with chains of delay buffers at the root (2.7 ns of them on the latest path), the leaf slew reaches 1 ns at tt, and the SRAM clock pins are still hung on register leaf nets after the build (one 475 um away);
+Open (each is in signoff/pending with its run 15 figure):
+- setup: three endpoints from the `trk_valid` input, whose register is clocked through the intake's input gate 0.93 ns before the mean arrival that the port budgets count from. Since run 15 the ECO stage delays the early port registers to within 0.45 ns of the latest on the extraction (run 16: 5.172 to 7.182 ns became 6.739 to 7.182 ns at ss, 216 buffers), not yet seen at sign-off;
+- the ECO stage of run 15 timed the nets that its repair created without parasitics (EST-0027), which gave most of its electrical misses and its -1.045 ns. It now estimates them (run 16: no EST-0027, setup repaired to +0.135 ns on the estimate), but its 1,094 changed cells, with the balance and 480 hold buffers, left the router at 1,134 violations, so the stage does not yet finish;
+- the clock tree: in run 15 the tree builder grouped the 219 gates in fours up to 960 um across and padded the rest with delay buffers, the leaf slew reached 1 ns at tt, and the SRAM clock pins still hang on register leaf nets after the build (one 475 um away). Since then the gates are clustered like the registers, each clock port has a root buffer and clock wires are buffered every 300 um (run 16: clock-tree stage +0.189 ns), not yet seen at sign-off;
+- global route: in run 16 the clock tree's hold repair put 2.5 ns of delay cells on a setup path in the intake (`trk_data_q` into the divider), which the later repair does not remove (-1.021 ns);
 - routing: the global route overflows over the top of the track-store macros (523 units elsewhere than the SRAM top edges), where nets from the dense first rows of the lane band are sent through routing cells that the macros fill; these give the remaining router, DRC and LVS faults. The track store's bottom edge, the site of run 11's faults, is clean;
 - correlation: the share of long nets within 10% of extraction is short of 90%, since a per-layer RC cannot follow nets that the global route detours or lays on other layers;
 - stage margins: each stage misses by the figures above; the antenna diodes cost the global route 0.47 ns after its repair;
-- one mutant of the default draw survives, `u_kinematics.busy` never reset, which only a reset between two `clk` edges (test-mode bypass) can reach; its proof in `make mutant-proof` does not close yet, so that target fails (doc/verification.rst);
+- one mutant of the default draw survives, `u_kinematics.busy` never reset, which only a reset between two `clk` edges (test-mode bypass) can reach; its induction proof in `make mutant-proof` is undecided (no answer from the solver in 30 minutes), so that target fails (doc/verification.rst);
 - the proof for the earlier draw's `u_record.grow_item` survivor was made on the RTL before the clock gates and stops with errors on the gated RTL (doc/verification.rst);
+- hand-off views: views/ holds the abstract and the ss, tt and ff timing models written from run 15's final database, so `[[rebuilt]]` passes against run 15's build (`signoff run --only rebuilt`, 4 of 4) and will differ from a build of the current flow until a release run writes them again (`make views-commit`). The timing-model check (`make model-check`) fails on run 15's own model: in a small top the model reads up to 0.53 ns better on setup and 0.96 ns better on hold at ss than the routed block, against a limit of 20 ps or 2% of the period;
+- release 1.0 is not made: no run of the current flow has reached sign-off;
 - the gated register groups spread where their loads pull them (the cut sets over about 1 mm, CR-3);
 - the sign-off IR drop is fed over all met5 pin shapes, so it shows little of a chip-level supply; the RTL match rests on random cycles for 1,115 of 48,143 compare points, and equivalence and RTL match compare with `scan_en` low only.
 
@@ -57,8 +60,9 @@ The test command is `make ci`. It builds the kit set-up, then runs the model's s
 |---|---|
 | `make kit` | dont-use list, layer RC and SRAM run-time views, from the installed kit |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | flow stages into build/becard_vtp/, each redone when its inputs' content changes; a database is saved after each |
-| `make signoff` | GDS, then the whole `signoff run`, the hand-off views and the project's own scripts |
-| `make views` | abstract, netlists, SDC by mode, timing model and SPEF by corner |
+| `make signoff` | GDS, the hand-off views, then the whole `signoff run`, the model check and the project's own scripts |
+| `make views` | abstract, netlists, SDC by mode, and the timing model and SPEF at ss, tt and ff, from the views' own extraction of the final database |
+| `make views-commit`, `make model-check` | copy the abstract and timing models into views/; time the model in a small top against the routed block at ss and ff |
 | `make scan-shift` | shift simulation through every chain of the final netlist |
 | `make correlation`, `stage-margins`, `check-final` | requirement 4, requirement 5, and the final utilisation, outline, clock spread and insertion delay |
 | `make bench`, `make mutants` | sign-off checks of the testbench |
