@@ -134,6 +134,30 @@ stood at 1,142, 1,141 and 1,134 after its seventh to ninth iterations (run
 there as not converging. The changes are therefore judged only on the
 stages' own reports.
 
+ECO stage without the balance
+-----------------------------
+
+The same ECO stage, with the port-register balance taken out, was then run
+on a copy of run 16's routed database (14 threads, outside make). It changed
+511 cells with 122 hold buffers, and its router went from 8,467 violations
+to 14 in 20 iterations, and to 67 after the antenna round (285 diodes), with
+4 nets over the antenna ratio. The balance's 216 buffers, and the 358 extra
+hold buffers that they called for, are therefore what stalled the router
+above.
+
+.. code-block:: text
+
+   eco: 511 cells added, moved or resized, 864 nets to route again
+   timing: -1.820 ns worst setup slack, -8.376 ns TNS
+
+On its extraction the stage reads -1.820 ns. The worst paths are the
+flow's own ``scan_en`` bound into the ring's scan-enable pins (-1.820 ns),
+through a scan-enable buffer that drives 0.71 pF at 1.59 ns of slew. The
+sign-off's functional mode holds ``scan_en`` low, and its shift mode times
+it at 40 ns. In ``clk`` the worst is -0.931 ns, on the path from
+``u_intake.trk_data_q[57]_reg`` into the divider with the two hold cells
+described above. The repair's estimate had read +0.135 ns there.
+
 Not run or not checked
 ----------------------
 
