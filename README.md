@@ -39,7 +39,7 @@ The design has one level: there is no hardened partition, so flat timing across 
 
 Open (each is in signoff/pending with its run 15 figure):
 - setup: three endpoints from the `trk_valid` input, whose register is clocked through the intake's input gate 0.93 ns before the mean arrival that the port budgets count from. Since run 15 the ECO stage delays the early port registers to within 0.45 ns of the latest on the extraction (run 16: 5.172 to 7.182 ns became 6.739 to 7.182 ns at ss, 216 buffers), not yet seen at sign-off;
-- the ECO stage of run 15 timed the nets that its repair created without parasitics (EST-0027), which gave most of its electrical misses and its -1.045 ns. It now estimates them (run 16: no EST-0027, setup repaired to +0.135 ns on the estimate), but its 1,094 changed cells, with the balance and 480 hold buffers, left the router at 1,134 violations, so the stage does not yet finish;
+- the ECO stage of run 15 timed the nets that its repair created without parasitics (EST-0027), which gave most of its electrical misses and its -1.045 ns. It now estimates them (run 16: no EST-0027, setup repaired to +0.135 ns on the estimate), but its 1,094 changed cells, with the balance and 480 hold buffers, left the router at 1,134 violations, so the stage does not yet finish. Without the balance the same stage routes to 67 violations but reads -0.931 ns in `clk` on its extraction (run 16, runs/16-clock-tree-eco.rst);
 - the clock tree: in run 15 the tree builder grouped the 219 gates in fours up to 960 um across and padded the rest with delay buffers, the leaf slew reached 1 ns at tt, and the SRAM clock pins still hang on register leaf nets after the build (one 475 um away). Since then the gates are clustered like the registers, each clock port has a root buffer and clock wires are buffered every 300 um (run 16: clock-tree stage +0.189 ns), not yet seen at sign-off;
 - global route: in run 16 the clock tree's hold repair put 2.5 ns of delay cells on a setup path in the intake (`trk_data_q` into the divider), which the later repair does not remove (-1.021 ns);
 - routing: the global route overflows over the top of the track-store macros (523 units elsewhere than the SRAM top edges), where nets from the dense first rows of the lane band are sent through routing cells that the macros fill; these give the remaining router, DRC and LVS faults. The track store's bottom edge, the site of run 11's faults, is clean;
