@@ -116,7 +116,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 
 # global route
 
-GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(BLOCK)/grt.tcl $(OPENROAD_INPUTS)
+GRT_INPUTS := $(BUILD)/4_cts.odb flow/$(BLOCK)/grt.tcl flow/$(BLOCK)/port_skew.tcl $(OPENROAD_INPUTS)
 
 grt: $(BUILD)/5_1_grt.odb
 
@@ -146,7 +146,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 
 # last timing repair on the extracted wires of the routed block, twice
 
-ECO_INPUTS := flow/$(BLOCK)/eco.tcl flow/lib/extract.tcl $(OPENROAD_INPUTS)
+ECO_INPUTS := flow/$(BLOCK)/eco.tcl flow/lib/extract.tcl flow/$(BLOCK)/port_skew.tcl $(OPENROAD_INPUTS)
 
 eco: $(BUILD)/5_4_eco.odb
 

@@ -37,16 +37,18 @@ Stages
    * - ``place``
      - place.tcl
      - 3_1_global.odb, 3_place.odb
-     - port buffers, global placement, scan stitching, repair, legalisation
+     - port buffers, global placement, scan stitching, scan-enable tree
+       split at the macro rows, repair, legalisation
    * - ``cts``
      - cts.tcl, port_skew.tcl
      - 4_cts.odb
      - clock tree, SRAM clock pins onto the register tree, balance of the
        core clock's port registers, setup and hold repair
    * - ``grt``
-     - grt.tcl
+     - grt.tcl, port_skew.tcl
      - 5_1_grt.odb, 5_1_grt.guide
-     - global route, setup and hold repair, antenna repair, correlation
+     - global route, antenna repair, balance of the core clock's port
+       registers on the global routes, setup and hold repair, correlation
        inputs
    * - ``route``
      - route.tcl
@@ -147,7 +149,8 @@ What a block provides
      - the stages above
    * - port_skew.tcl
      - the port registers of a clock found by timing query, and clock
-       buffers that delay the early ones into a window
+       buffers that delay the early ones into a window, and their arrivals
+       at each stage
    * - ir.tcl
      - IR drop estimate at placement
    * - views_spef.tcl

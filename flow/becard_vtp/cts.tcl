@@ -136,6 +136,7 @@ timing_report 4_1_tree
 # window is 0.35 ns on this estimate, which leaves 0.15 ns for the
 # extraction to differ.
 source flow/becard_vtp/port_skew.tcl
+file delete -force $report_dir/4_cts_port_skew.txt
 set skew_buffers [balance_port_registers $core_clock {trk_* scan_in*} {dec_* scan_out*} 0.35 \
     [lindex $clock_buffers 0] $report_dir/4_cts_port_skew.txt]
 puts "cts: $skew_buffers buffers to balance the port registers of $core_clock"

@@ -145,3 +145,7 @@ if {$repair} {
     }
     timing_report $stage
 }
+
+# the port registers' arrivals on the extraction, against the stages' estimates
+source flow/becard_vtp/port_skew.tcl
+report_port_arrivals $core_clock {trk_* scan_in*} {dec_* scan_out*} $report_dir/${stage}_port_arrivals.txt

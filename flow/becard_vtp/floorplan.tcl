@@ -155,18 +155,22 @@ proc row_above {y} {
     global core_bottom row_height
     return [expr {$core_bottom + ceil(($y - $core_bottom) / $row_height - 1e-6) * $row_height}]
 }
-# The detailed placer's padding check fails on a row that starts 0.22 um
-# above a macro, so each row band keeps 1 um clear of its macros.
-set band_clearance 1.0
 # Below each macro row the clearance is 6 um. The 74 port-0 pins of each
 # macro face the cells there, and in run 11 the router's last shorts sat
 # along the track store's bottom edge, between the pins' met4 drops, the
 # cells' met1 pins one row down and the ends of the met4 straps 0.3 um
 # short of the macro.
 set pin_clearance 6.0
+# Above each macro row the clearance is the same 6 um. It was 1 um (the
+# detailed placer's padding check fails on a row that starts 0.22 um above
+# a macro), and there run 17's three faulty nets had their pins just above
+# the track store's top edge, and run 18's router left most of its faults
+# (75 shorts, 108 DRC faults, 268 LVS wires) along that edge and at its
+# corners, where the 32 port-1 data pins, addr1[0] and clk1 come out.
+set top_clearance $pin_clearance
 set track_bottom [macro_bottom [expr {$core_bottom + $intake_height + $pin_clearance + $macro_height}] ceil]
 set cand_bottom [macro_bottom [expr {$core_top - $top_strip}]]
-while {$core_top - [row_above [expr {$cand_bottom + $macro_height + $band_clearance}]] < $top_strip} {
+while {$core_top - [row_above [expr {$cand_bottom + $macro_height + $top_clearance}]] < $top_strip} {
     set cand_bottom [expr {$cand_bottom - $sram_top_pitch}]
 }
 
@@ -193,7 +197,7 @@ foreach {store bottom} [list u_track_store $track_bottom u_cand_store $cand_bott
     # row. The band is kept free by hard blockages over the channels and
     # over the slivers above and below the macros, from row edge to row edge.
     set band_bottom [expr {$core_bottom + floor(($bottom - $pin_clearance - $core_bottom) / $row_height) * $row_height}]
-    set band_top [expr {$core_bottom + ceil(($bottom + $macro_height + $band_clearance - $core_bottom) / $row_height) * $row_height}]
+    set band_top [expr {$core_bottom + ceil(($bottom + $macro_height + $top_clearance - $core_bottom) / $row_height) * $row_height}]
     lappend bands [list $band_bottom $band_top]
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -287,9 +291,9 @@ tapcell -distance 14 -tapcell_master $tap_cell -halo_width_x 0 -halo_width_y 0
 # output may drive 27.56 fF, about 100 um of wire, and the placer put some
 # of them farther away (run 11: up to 232 fF on the candidate store's port
 # 1, whose pins face the strip). Each register goes above or below its own
-# pin, in the first two rows past the 6 um clearance under a macro or in the
-# second and third rows over it, alternately, since one row cannot hold all
-# 32 at the pin pitch. They stay fixed through global placement only.
+# pin, in the first two rows past the 6 um clearance under or over the
+# macro, alternately, since one row cannot hold all 32 at the pin pitch.
+# They stay fixed through global placement only.
 proc free_x {row wanted width} {
     global occupied
     set box [$row getBBox]
@@ -356,7 +360,7 @@ foreach store {u_track_store u_cand_store} {
             set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
             set above [expr {[$pin yMax] >= [$macro_box yMax]}]
             set rows [rows_beside $macro_box $x $above]
-            set first [expr {$above ? 1 : 0}]
+            set first 0
             if {[llength $rows] < $first + 2} { error "floorplan: no rows beside [$macro getName]/$pin_name" }
             set row [lindex $rows [expr {$first + $bit % 2}]]
             set width [[$flop getMaster] getWidth]

@@ -90,6 +90,31 @@ check_placement
 estimate_parasitics -global_routing
 timing_report 5_1_grt_routed
 
+# The port registers of the core clock are balanced again on the global
+# routes. The clock-tree stage's balance on the placement estimate held them
+# within 0.35 ns there (run 18: 6.365 to 6.714 ns at ss), but the routed
+# block read a mean of 5.919 ns and a latest of 7.073 ns. Each round of
+# buffers is legalised and routed before the next round reads the arrivals
+# again, and the hold repair below sees the result.
+source flow/becard_vtp/port_skew.tcl
+set skew_report $report_dir/5_1_grt_port_skew.txt
+file delete -force $skew_report
+report_port_arrivals $core_clock {trk_* scan_in*} {dec_* scan_out*} $report_dir/5_1_grt_port_arrivals_before.txt
+set skew_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+    global_route -start_incremental
+    set added [balance_port_registers $core_clock {trk_* scan_in*} {dec_* scan_out*} 0.35 \
+        [lindex $clock_buffers 0] $skew_report 1]
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    incr skew_buffers $added
+    if {!$added} break
+}
+puts "grt: $skew_buffers buffers to balance the port registers of $core_clock"
+report_port_arrivals $core_clock {trk_* scan_in*} {dec_* scan_out*} $report_dir/5_1_grt_port_arrivals.txt
+
 # Setup and hold repair to the global routes, at the route stage's
 # uncertainty with no extra margin. The repairs run outside incremental
 # routing, which stalled repair_design for over 45 minutes, and only the

@@ -44,12 +44,14 @@ proc late_arrival {pin clock scene} {
 
 # Delays the clock of every port register that arrives more than the window
 # before the latest one, a buffer on its leaf net at a time, so that all of
-# them lie within the window and therefore within it of their mean.
-proc balance_port_registers {clock inputs outputs window buffer report} {
+# them lie within the window and therefore within it of their mean. The
+# report is appended to, so that a stage that calls it once for each
+# incremental route keeps every round.
+proc balance_port_registers {clock inputs outputs window buffer report {rounds 8}} {
     set pins [port_registers $clock $inputs $outputs]
-    set file [open $report w]
+    set file [open $report a]
     set inserted 0
-    for {set round 1} {$round <= 8} {incr round} {
+    for {set round 1} {$round <= $rounds} {incr round} {
         sta::worst_slack_cmd max
         set times {}
         foreach pin $pins { lappend times [list [late_arrival $pin $clock slow] $pin] }
@@ -89,4 +91,25 @@ proc balance_port_registers {clock inputs outputs window buffer report} {
     puts $file "$inserted buffers"
     close $file
     return $inserted
+}
+
+# Each port register's arrival at slow, earliest first, with the mean, so
+# that the stages' estimates can be set against the extraction.
+proc report_port_arrivals {clock inputs outputs report} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin [port_registers $clock $inputs $outputs] {
+        lappend times [list [late_arrival $pin $clock slow] [get_full_name $pin]]
+    }
+    set times [lsort -real -index 0 $times]
+    set sum 0.0
+    foreach entry $times { set sum [expr {$sum + [lindex $entry 0]}] }
+    set mean [expr {$sum / [llength $times]}]
+    set file [open $report w]
+    puts $file [format "%d port registers of %s at slow: %.3f to %.3f ns, mean %.3f" [llength $times] $clock [lindex $times 0 0] [lindex $times end 0] $mean]
+    foreach entry $times {
+        puts $file [format "%8.3f %+7.3f %s" [lindex $entry 0] [expr {[lindex $entry 0] - $mean}] [lindex $entry 1]]
+    }
+    close $file
+    puts [format "port_skew: %s port registers %.3f to %.3f ns, mean %.3f" $clock [lindex $times 0 0] [lindex $times end 0] $mean]
 }

@@ -319,7 +319,43 @@ proc scan_enable_tree {leaf_size buffer placed} {
     }
     set net [buffer_port_net $root $port_driver scan_en_buffer $at]
     set ::scan_enable_buffers 0
-    enable_group $items $net $leaf_size $buffer $placed
+    if {$placed} {
+        # By location, the loads are first split at the middle of each
+        # macro row, and each side gets a buffer of its own, so that no
+        # buffer drives loads on both sides of a row. The quadrant split
+        # alone gave run 17 a buffer below the track store driving loads
+        # above it (0.713 pF, 3.8 ns of slew at ss at the next buffer).
+        set cuts {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$middle ni $cuts} { lappend cuts $middle }
+        }
+        set bands {}
+        foreach item $items {
+            set band 0
+            foreach cut $cuts {
+                if {[lindex $item 1] > $cut} { incr band }
+            }
+            dict lappend bands $band $item
+        }
+        foreach band [lsort -integer [dict keys $bands]] {
+            set group [dict get $bands $band]
+            set x 0
+            set y 0
+            foreach item $group {
+                incr x [lindex $item 0]
+                incr y [lindex $item 1]
+            }
+            set at [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+            set out [buffer_port_net $net $buffer scan_enable_buffer_[incr ::scan_enable_buffers] $at]
+            enable_group $group $out $leaf_size $buffer $placed
+        }
+        puts "scan: scan_en loads in [dict size $bands] bands between [llength $cuts] macro rows"
+    } else {
+        enable_group $items $net $leaf_size $buffer $placed
+    }
     puts "scan: scan_en drives [llength $loads] loads through $::scan_enable_buffers buffers"
 }
 
