@@ -553,5 +553,3 @@ figure. Hold is met at every corner in both modes (+0.086 ns at ff).
 - Four nets break the antenna ratio, worst 675.07 against 400 on
   ``u_rank._5893_``.
 - The correlation and stage-margin targets are missed (doc/correlation.rst).
-- Two proofs that surviving mutants change no output are undecided or stop
-  with errors (doc/verification.rst).

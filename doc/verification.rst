@@ -104,40 +104,42 @@ with what was found about each. None was removed by changing the design.
    * - Mutant
      - Finding
    * - ``u_kinematics.busy`` never reset (default draw)
-     - Not observed by any run, and the proof of it does not close yet. In
-       operation a core reset is released through the synchroniser, so
-       ``busy`` sees the reset state at a ``clk`` edge and clears as the
-       design's does. Only a reset that starts and ends between two edges,
-       which the test-mode bypass passes, or one released at the edge of a
-       ``kin_start``, leaves the mutant's ``busy`` high. The model refuses
-       traffic in test mode and a change of ``test_mode`` with an event in
-       flight, so neither arises in specified use. The mutant then
-       ends at the next edge with a ``kres_valid`` of region 0 and zero
-       fields, and the formatter, reset at the same time, marks bank 0
-       ready. That bank is read only at the decision of an accepted event
-       of an even region, and the first such event after the reset gets its
-       own results into bank 0 before its decision. ``make mutant-proof``
-       models the kinematics unit and the formatter twice, the second
-       kinematics copy mutated, with every other input free and clock and
-       reset sampled at every step, so that resets between edges are
-       modelled. It assumes that the formatter takes the results of every
-       accepted event at its decision, and the design copy's own assertions
+     - Proved to change no output (``make mutant-proof``). In operation a
+       core reset is released through the synchroniser, so ``busy`` sees the
+       reset state at a ``clk`` edge and clears as the design's does. Only a
+       reset that starts and ends between two edges, which the test-mode
+       bypass passes, or one released at the edge of a ``kin_start``, leaves
+       the mutant's ``busy`` high. The model refuses traffic in test mode and
+       a change of ``test_mode`` with an event in flight, so neither arises
+       in specified use. The mutant then ends at the next edge with a
+       ``kres_valid`` of region 0 and zero fields, and the formatter, reset at
+       the same time, marks bank 0 ready. That bank is read only at the
+       decision of an accepted event of an even region, and the first such
+       event after the reset gets its own results into bank 0 before its
+       decision. The proof models the kinematics unit and the formatter
+       twice, the second kinematics copy mutated, with every other input free
+       and clock and reset sampled at every step, so that resets between
+       edges are modelled. The script first checks that the fan-in of
+       ``pass`` and ``m2`` holds neither ``busy`` nor ``kres_valid``, so both
+       copies compute the same values there. It then cuts both signals to
+       free inputs that are assumed alike in the two copies, and deletes the
+       logic that no property reads, the multipliers included. The proof
+       assumes that the formatter takes the results of every accepted event
+       at its decision, and the design copy's own assertions
        (``start_idle``, ``queue_room``, ``queue_bound``, ``age_bound``,
-       ``read_in_order``, ``one_stream``); every bench run checks the
+       ``read_in_order``, ``one_stream``). Every bench run checks the
        assertions, and a decision without its results would show as wrong
-       counts. The model reaches the mutant's extra result at step 3 (cover)
-       and refutes a copy with ``busy`` stuck at 0 at step 7. The induction
-       over 4 steps carries lemmas that every register but ``busy``,
-       ``kres_valid`` and the formatter's bank 0 is alike in both copies
-       (the multiplier operand registers included), that each index in the
-       formatter's match pipeline names a valid entry whose due time is
-       exactly one, two or three edges behind the timer, and that
-       ``kres_valid`` is never high with ``busy`` in either copy. The base
-       case passes. The induction step is undecided: Yices did not answer
-       within 30 minutes at depth 4, nor within 15 minutes at depths 2 and
-       3. The likely cost is the kinematics arithmetic, which the model
-       holds twice. ``make mutant-proof`` gives the task 10 minutes, so it
-       ends ``busy_reset: TIMEOUT`` and ``MUTANT_PROOF FAIL``.
+       counts. The induction over 4 steps carries lemmas that every register
+       left in the model but ``busy``, ``kres_valid`` and the formatter's
+       bank 0 is alike in both copies, that each index in the formatter's
+       match pipeline names a valid entry whose due time is exactly one, two
+       or three edges behind the timer, and that ``kres_valid`` is never high
+       with ``busy`` in either copy. Without these lemmas the induction step
+       fails. Before the cut the model held the arithmetic twice, and Yices
+       did not decide the induction step within 30 minutes. The model reaches
+       the mutant's extra result at step 3 (cover). Given one reset and one
+       accepted event, it refutes a copy with ``busy`` stuck at 0 on the
+       outputs alone, with a decision word that differs at step 272.
    * - ``u_record.grow_item`` never reset (default draw before the clock
        gates were instantiated in the RTL)
      - Proved to change no output (``make mutant-proof``). The mutant
@@ -145,29 +147,29 @@ with what was found about each. None was removed by changing the design.
        ``grow_item`` is high, and then only by one extra update of ``record``
        at the next ``clk`` edge. ``record`` reaches nothing but the data of
        the lanes' writes through candidate-store port 0, and a write changes
-       only its masked bytes. The proof shows by induction over 12 cycles
-       that a copy of the record unit with this mutation, fed like
-       ``u_record``, gives the same bytes in every such write, with the reset
-       and every other input free, from a start with all registers at zero.
-       It proves with it lemmas on the scheduler's steps and on the ranking
-       list, whose filled entries form one block, so that a regeneration
-       write is enabled exactly when its entry is filled and has updated
-       ``record``. The intake, both stores, the lanes, the kinematics unit,
-       the formatter and the control units are cut to free inputs. The proof
-       assumes only that a lane's tail in the pair phase holds nothing but
-       its key, which a second proof shows on ``vtp_lane``. Resets are
-       modelled cycle by cycle, so a reset pulse that starts and ends
-       between two ``clk`` edges, which only the test-mode bypass can pass,
-       is not covered. The same model, given one reset and one event, finds
-       a changed write at cycle 375 for a copy with ``grow_item`` stuck at 1,
-       a mutant that changes the writes. On that RTL the tasks took about a
-       minute. The proof was made before the clock
-       gates were instantiated in the RTL, and the mutant is not in the
-       default draw on the gated RTL. On the gated RTL its three tasks stop
-       with errors before they prove anything: the lane proof does not read
-       ``vtp_clock_gate``, and the other two meet gated clocks, which
-       SymbiYosys models only with ``multiclock on``. The proof therefore
-       stands for the ungated RTL only.
+       only its masked bytes. The proof shows by induction over 24 steps
+       (12 cycles) that a copy of the record unit with this mutation, fed
+       like ``u_record``, gives the same bytes in every such write, with the
+       reset and every other input free, from a start with all registers at
+       zero. It proves with it lemmas on the scheduler's steps and on the
+       ranking list, whose filled entries form one block, so that a
+       regeneration write is enabled exactly when its entry is filled and has
+       updated ``record``. Without the lemmas the induction step fails. The
+       intake, both stores, the lanes, the kinematics unit, the formatter and
+       the control units are cut to free inputs. The model reads
+       ``vtp_clock_gate`` and runs with ``multiclock on``, with one solver
+       step for each ``clk`` phase. Resets are sampled in every phase, so a
+       reset pulse between two ``clk`` edges, which only the test-mode bypass
+       can pass, is covered. With ``clk`` left free at every step the
+       induction fails, because a path can stall between two edges. The proof
+       assumes that a lane's tail in the pair phase holds nothing but its
+       key, which a second proof shows on ``vtp_lane``, and that ``scan_en``
+       is low, because it only opens the clock gates for the scan chains
+       that the flow inserts. The same model, given one reset and one event
+       and checking the writes alone, finds a changed write at step 750
+       (cycle 375) for a copy with ``grow_item`` stuck at 1, a mutant that
+       changes the writes. The mutant is not in the default draw on the
+       gated RTL.
    * - A growth-anchor read one cycle later (seed 2)
      - Moves the read within the same pass; only internal timing changes.
        Not proved.
@@ -177,6 +179,51 @@ with what was found about each. None was removed by changing the design.
    * - A formatter condition on results arriving before the decision
      - Matters only if a decision were due before its own event's kinematics
        results, which the fixed schedule rules out. Not proved.
+
+``make mutant-proof`` runs the tasks below one after another, one thread
+each, and prints ``MUTANT_PROOF PASS`` only when every task ends as
+expected. ``FORMAL_TASKS="busy_reset busy_stuck"`` limits a run to the named
+tasks. The run below took 460 s in all, on the RTL of commit 8e23646.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 22 20 14
+
+   * - Task
+     - Model
+     - Engine
+     - Result
+     - Time
+   * - ``lane_tail``
+     - ``vtp_lane``, tail in the pair phase
+     - ``abc pdr``
+     - PASS
+     - 2 s
+   * - ``grow_item_reset``
+     - ``grow_item`` never reset
+     - ``smtbmc yices``, 24 steps
+     - PASS (induction)
+     - 22 s
+   * - ``grow_item_stuck``
+     - ``grow_item`` stuck at 1
+     - ``abc bmc3``, 800 steps
+     - FAIL at step 750, as expected
+     - 376 s
+   * - ``busy_reset``
+     - ``busy`` never reset
+     - ``smtbmc yices``, 4 steps
+     - PASS (induction)
+     - 16 s
+   * - ``busy_cover``
+     - ``busy`` never reset
+     - ``smtbmc yices``, 12 steps
+     - cover reached at step 3
+     - 3 s
+   * - ``busy_stuck``
+     - ``busy`` stuck at 0
+     - ``abc bmc3``, 300 steps
+     - FAIL at step 272, as expected
+     - 41 s
 
 Other checks
 ------------

@@ -141,11 +141,19 @@ module busy_pair (
     end
   end
 
-  // Lemmas, without which the induction does not close. Every register of
-  // the two copies is alike but for busy and kres_valid, and the formatter's
-  // bank 0. The mutant's busy differs only after a reset that the design's
-  // busy took and the mutant's did not, and the design's kinematics is then
-  // idle with an even region. The extra result that follows goes to bank 0
+  // The script cuts pass and m2 to free inputs in both copies once it has
+  // checked that neither depends on busy or kres_valid, so they are alike in
+  // both copies and the multipliers behind them leave the model.
+  always_comb begin
+    assume (g_copy[0].u_kinematics.pass == g_copy[1].u_kinematics.pass);
+    assume (g_copy[0].u_kinematics.m2 == g_copy[1].u_kinematics.m2);
+  end
+
+  // Lemmas, without which the induction does not close. Every register left
+  // in the two copies is alike but for busy and kres_valid, and the
+  // formatter's bank 0. The mutant's busy differs only after a reset that
+  // the design's busy took and the mutant's did not, and the design's
+  // kinematics is then idle with an even region. The extra result that follows goes to bank 0
   // while the design's bank 0 is not ready, and the design's bank 0 can only
   // become ready through a result that both copies take alike.
   `define KIN(name) (g_copy[0].u_kinematics.name == g_copy[1].u_kinematics.name)
@@ -165,17 +173,8 @@ module busy_pair (
   assign kin_alike   = `KIN(event_set) && `KIN(kres_region) && `KIN(kres_kept) && `KIN(kres_pairs) &&
                     `KIN(kres_triplets) && `KIN(kres_quads) && `KIN(read_slot) && `KIN(read_more) &&
                     `KIN(read_wait1) && `KIN(read_wait2) && `KIN(wait_slot) && `KIN(record_full) &&
-                    `KIN(record_slot) && `KIN(xv) && `KIN(yv) && `KIN(zv) && `KIN(pxv) && `KIN(pyv) &&
-                    `KIN(pzv) && `KIN(ev) && `KIN(pxv_abs) && `KIN(pyv_abs) && `KIN(phase) &&
-                    `KIN(slot_current) && `KIN(slot_previous) && `KIN(operand_x[0]) && `KIN(operand_x[1]) &&
-                    `KIN(operand_y[0]) && `KIN(operand_y[1]) && `KIN(partial_low[0]) &&
-                    `KIN(partial_low[1]) && `KIN(partial_high[0]) && `KIN(partial_high[1]) &&
-                    `KIN(partial_sign[0]) && `KIN(partial_sign[1]) && `KIN(product[0]) &&
-                    `KIN(product[1]) && `KIN(m2_partial) && `KIN(mcorr_ok) && `KIN(m2_signed) &&
-                    `KIN(mcorr_margin) && `KIN(window_ok) && `KIN(term_a) && `KIN(z_ok) && `KIN(pz_ok) &&
-                    `KIN(pass_slot) && `KIN(term_b) && `KIN(term_q) && `KIN(term_ab) &&
-                    `KIN(mcorr_square) && `KIN(mcorr_rhs) && `KIN(dir_rhs) && `KIN(mcorr_lhs) &&
-                    `KIN(dir_ok) && `KIN(g_queue[0].slot) && `KIN(g_queue[0].value) &&
+                    `KIN(record_slot) && `KIN(phase) && `KIN(slot_current) && `KIN(slot_previous) &&
+                    `KIN(pass_slot) && `KIN(g_queue[0].slot) && `KIN(g_queue[0].value) &&
                     `KIN(g_queue[1].slot) && `KIN(g_queue[1].value) && `KIN(g_queue[0].u_gate.open_q) &&
                     `KIN(g_queue[1].u_gate.open_q) && `KIN(queue_head) && `KIN(queue_count) &&
                     `KIN(kres_mask) && `KIN(kres_passed) && `KIN(kres_trig) && `KIN(u_record_gate.open_q) &&
@@ -292,7 +291,12 @@ module busy_pair (
            && dec_data[0] == dec_data[1]
            && dec_sent[0] == dec_sent[1]
            && dec_sent_set[0] == dec_sent_set[1];
-    assert (same && kin_alike && fmt_alike && busy_ok && result_ok && bank0_ok && queue_ok);
+  end
+
+  // the refutation tasks keep only the first
+  always_comb begin
+    outputs_alike : assert (same);
+    lemmas : assert (kin_alike && fmt_alike && busy_ok && result_ok && bank0_ok && queue_ok);
   end
 
   // the mutant's extra result after a reset between two clk edges is reachable

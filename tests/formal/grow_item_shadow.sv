@@ -65,6 +65,22 @@ module grow_item_shadow #(
     end
   end
 
+  // One solver step is one clk phase. With a free clk the induction meets
+  // paths that stall between edges, and inputs and resets still change in
+  // every phase. The script moves clk_past onto the solver's own step.
+  logic step_clk;
+  logic clk_past;
+
+  always_ff @(posedge step_clk) begin
+    clk_past <= clk;
+  end
+
+  // scan_en only opens the clock gates for the flow's scan chains, which the RTL does not hold
+  always_comb begin
+    assume (clk != clk_past);
+    assume (!scan_en);
+  end
+
   // every byte that the lanes write through candidate-store port 0 is the same in both units
   logic [15:0] byte_differs;
   logic        writes_match;
@@ -150,9 +166,10 @@ module grow_item_shadow #(
     end
   end
 
-  // one property, so that the engine proves the lemmas together with it
+  // the refutation task keeps only the first
   always_comb begin
-    assert (writes_match && schedule_ok);
+    writes_alike : assert (writes_match);
+    lemmas : assert (schedule_ok);
   end
 
 endmodule

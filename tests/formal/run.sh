@@ -24,24 +24,26 @@ cat > "$work/lane_tail.sby" <<SBY
 [options]
 mode prove
 timeout 600
+multiclock on
 
 [engines]
 abc pdr
 
 [script]
-read_slang --keep-hierarchy --top vtp_lane vtp_recip.sv vtp_lane.sv lane_tail.sv
+read_slang --keep-hierarchy --top vtp_lane vtp_clock_gate.sv vtp_recip.sv vtp_lane.sv lane_tail.sv
 hierarchy -top vtp_lane
 cutpoint vtp_lane/w:x4_entry vtp_lane/w:x4_valid
 flatten
 setundef -anyseq
 
 [files]
-$(file_list rtl/vtp_recip.sv rtl/vtp_lane.sv tests/formal/lane_tail.sv)
+$(file_list rtl/vtp_clock_gate.sv rtl/vtp_recip.sv rtl/vtp_lane.sv tests/formal/lane_tail.sv)
 SBY
 
 # The design with a second record unit whose grow_item is changed as given.
 # Units with no path to the record or to the port 0 write controls are cut
-# to free inputs, and every register starts at zero.
+# to free inputs, and every register starts at zero. The clock gates need
+# multiclock, and the shadow module gives each clk phase one solver step.
 record_task() {
   local name=$1
   local options=$2
@@ -51,6 +53,7 @@ record_task() {
   cat > "$work/$name.sby" <<SBY
 [options]
 $options
+multiclock on
 
 [engines]
 $engine
@@ -65,7 +68,14 @@ $mutation
 cd
 chformal -remove becard_vtp/t:\$check becard_vtp/a:src=grow_item_shadow* %d ${extra:+becard_vtp/a:src=$(basename "$extra" .sv)* %d}
 cutpoint becard_vtp/c:*u_intake.* becard_vtp/c:*u_track_store.* becard_vtp/c:*u_cand_store.* becard_vtp/c:*u_kinematics.* becard_vtp/c:*u_formatter.* becard_vtp/c:*u_config.* becard_vtp/c:*u_ring.* becard_vtp/c:*u_status.* becard_vtp/c:*g_lane*
+select -assert-count 1 becard_vtp/c:\$driver\$u_shadow.clk_past
+formalff -clk2ff becard_vtp/c:\$driver\$u_shadow.clk_past
+setattr -unset replaced_by_gclk becard_vtp/w:u_shadow.step_clk
+opt_clean
+memory_map
 setundef -anyseq
+clk2fflogic
+formalff -anyinit2ff
 setundef -zero -init
 
 [files]
@@ -73,9 +83,9 @@ $(file_list $files tests/formal/grow_item_shadow.sv $extra)
 SBY
 }
 
-# the surviving mutant, by induction over 12 cycles
+# the surviving mutant, by induction over 24 steps (12 cycles)
 record_task grow_item_reset "mode prove
-depth 12
+depth 24
 timeout 1800" "smtbmc yices" \
   "connect -port \$driver\$u_shadow.u_mutant.grow_item \\ALOAD 1'1"
 
@@ -85,11 +95,13 @@ timeout 1800" "smtbmc yices" \
 # The witness cannot be replayed over the cut units, so only the engine's
 # verdict is kept.
 record_task grow_item_stuck "mode bmc
-depth 400
+depth 800
 timeout 1800
 aigsmt none" "abc bmc3" \
   "connect -port \$driver\$u_shadow.u_mutant.grow_item \\ALOAD 1'1
-connect -port \$driver\$u_shadow.u_mutant.grow_item \\D 1'1" \
+connect -port \$driver\$u_shadow.u_mutant.grow_item \\D 1'1
+select -assert-count 1 c:u_shadow.lemmas
+chformal -remove c:u_shadow.lemmas" \
   tests/formal/stuck_scenario.sv
 
 # The kinematics unit and the formatter twice, the second kinematics copy
@@ -98,12 +110,16 @@ connect -port \$driver\$u_shadow.u_mutant.grow_item \\D 1'1" \
 # between two clk edges, which the test-mode bypass passes, is modelled.
 # Out-of-range array reads are resolved the same way in both copies, and
 # register arrays and the samples that clk2fflogic adds start at zero like
-# every register, so both copies start from the same state.
+# every register, so both copies start from the same state. pass and m2 are
+# cut to free inputs once their fan-in is shown to hold neither busy nor
+# kres_valid, busy_pair.sv takes them alike in both copies, and logic that
+# no property reads, the multipliers included, is deleted.
 busy_task() {
   local name=$1
   local options=$2
   local engine=$3
   local mutation=$4
+  local extra=${5:-}
   cat > "$work/$name.sby" <<SBY
 [options]
 $options
@@ -113,11 +129,15 @@ multiclock on
 $engine
 
 [script]
-read_slang --top busy_pair vtp_clock_gate.sv vtp_kinematics.sv vtp_formatter.sv busy_pair.sv
+read_slang --top busy_pair vtp_clock_gate.sv vtp_kinematics.sv vtp_formatter.sv busy_pair.sv ${extra:+$(basename "$extra")}
 hierarchy -top busy_pair
 connect -assert -port \$driver\$g_copy[1].u_kinematics.busy \ALOAD \g_copy[1].u_kinematics.rst_n
 $mutation
+select -assert-none w:g_copy?1?.u_kinematics.pass w:g_copy?1?.u_kinematics.m2 %u %ci* w:g_copy?1?.u_kinematics.busy w:g_copy?1?.u_kinematics.kres_valid %u %i
+cutpoint w:g_copy?0?.u_kinematics.pass w:g_copy?0?.u_kinematics.m2 w:g_copy?1?.u_kinematics.pass w:g_copy?1?.u_kinematics.m2
 chformal -remove t:\$check n:g_copy?1?.* %i a:src=busy_pair* %d
+select -set observed t:\$check %ci*
+delete @observed %n
 chformal -assert2assume t:\$check n:g_copy?0?.* %i
 opt_expr -mux_undef
 memory_map
@@ -127,7 +147,7 @@ formalff -anyinit2ff
 setundef -zero -init
 
 [files]
-$(file_list rtl/vtp_clock_gate.sv rtl/vtp_kinematics.sv rtl/vtp_formatter.sv tests/formal/busy_pair.sv)
+$(file_list rtl/vtp_clock_gate.sv rtl/vtp_kinematics.sv rtl/vtp_formatter.sv tests/formal/busy_pair.sv $extra)
 SBY
 }
 
@@ -142,11 +162,19 @@ busy_task busy_cover "mode cover
 depth 12
 timeout 600" "smtbmc yices" "$busy_never_reset"
 
-# busy stuck at 0, which loses every result, must be refuted
+# Busy stuck at 0, which loses every result, must be refuted on the
+# outputs alone. The first changed word comes about 136 cycles after a
+# reset, so one reset and one event are given (busy_scenario.sv).
 busy_task busy_stuck "mode bmc
-depth 40
-timeout 1800" "smtbmc yices" \
-  "connect -port \$driver\$g_copy[1].u_kinematics.busy \D 1'0"
+depth 300
+timeout 1800" "abc bmc3" \
+  "connect -port \$driver\$g_copy[1].u_kinematics.busy \D 1'0
+select -assert-count 1 c:lemmas
+chformal -remove c:lemmas
+select -assert-count 1 c:\$driver\$u_scenario.clk_past
+formalff -clk2ff c:\$driver\$u_scenario.clk_past
+setattr -unset replaced_by_gclk w:u_scenario.step_clk" \
+  tests/formal/busy_scenario.sv
 
 # task and the status it must end with
 status=0
@@ -157,9 +185,10 @@ for task in lane_tail:PASS grow_item_reset:PASS grow_item_stuck:FAIL busy_reset:
     continue
   fi
   rm -rf "${work:?}/$name"
+  start=$SECONDS
   ( cd "$work" && sby -f "$name.sby" > "$name.log" 2>&1 ) || true
   got=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$work/$name.log" | tail -1)
-  echo "$name: ${got:-no result} (expected $want)"
+  echo "$name: ${got:-no result} (expected $want, $((SECONDS - start)) s)"
   [ "$got" = "$want" ] || status=1
 done
 
