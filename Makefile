@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all release kit synth floorplan place cts grt route eco final picture final-picture ir-estimate check-floorplan signoff-early \
+.PHONY: all release kit synth floorplan place cts grt route eco stubs sync final picture final-picture ir-estimate check-floorplan signoff-early \
 	gds views views-commit model-check signoff correlation stage-margins check-final \
 	model-test cases bench mutants mutant-proof reset-x sram-select scan-shift ci clean-flow FORCE
 
@@ -169,13 +169,43 @@ $(BUILD)/eco2.hash: $(BUILD)/5_3_eco.odb FORCE
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco2.hash
 	$(call eco_pass,5_3_eco,5_4_eco)
 
+# supply strap ends over the macros cut back, and the pins' nets routed again
+
+STUBS_INPUTS := $(BUILD)/5_4_eco.odb flow/$(BLOCK)/stubs.tcl $(OPENROAD_INPUTS)
+
+stubs: $(BUILD)/5_5_stubs.odb
+
+$(BUILD)/stubs.hash: $(BUILD)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $(STUBS_INPUTS)
+
+$(BUILD)/5_5_stubs.odb: $(BUILD)/stubs.hash
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) $(OPENROAD) flow/$(BLOCK)/stubs.tcl > $(LOGS)/5_5_stubs.log 2>&1 \
+		|| { tail -30 $(LOGS)/5_5_stubs.log; exit 1; }
+	@grep "^stubs: " $(LOGS)/5_5_stubs.log
+
+# second stages of the synchronisers on their first stage's clock net
+
+SYNC_INPUTS := $(BUILD)/5_5_stubs.odb flow/$(BLOCK)/sync.tcl $(OPENROAD_INPUTS)
+
+sync: $(BUILD)/5_6_sync.odb
+
+$(BUILD)/sync.hash: $(BUILD)/5_5_stubs.odb FORCE
+	@$(STAMP) $@ $(SYNC_INPUTS)
+
+$(BUILD)/5_6_sync.odb: $(BUILD)/sync.hash
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) $(OPENROAD) flow/$(BLOCK)/sync.tcl > $(LOGS)/5_6_sync.log 2>&1 \
+		|| { tail -30 $(LOGS)/5_6_sync.log; exit 1; }
+	@grep "^sync: " $(LOGS)/5_6_sync.log
+
 # fill and final views
 
-FINAL_INPUTS := $(BUILD)/5_4_eco.odb flow/$(BLOCK)/final.tcl $(OPENROAD_INPUTS)
+FINAL_INPUTS := $(BUILD)/5_6_sync.odb flow/$(BLOCK)/final.tcl $(OPENROAD_INPUTS)
 
 final: $(BUILD)/6_final.odb
 
-$(BUILD)/final.hash: $(BUILD)/5_4_eco.odb FORCE
+$(BUILD)/final.hash: $(BUILD)/5_6_sync.odb FORCE
 	@$(STAMP) $@ $(FINAL_INPUTS)
 
 $(BUILD)/6_final.odb: $(BUILD)/final.hash

@@ -60,6 +60,17 @@ Stages
      - slew, capacitance, setup and hold repair on the extracted wires,
        routing of the changed nets; the second pass repairs the nets that
        the first one changed, on their own extraction
+   * - ``stubs``
+     - stubs.tcl
+     - 5_5_stubs.odb
+     - met4 supply strap ends within 5 um above a macro cut back with
+       their vias to met5, and the nets of the top-edge pins under them
+       routed again
+   * - ``sync``
+     - sync.tcl
+     - 5_6_sync.odb
+     - each synchroniser's second stage hung on its first stage's clock
+       net, and both clock nets routed again
    * - ``final``
      - final.tcl
      - 6_final.odb, .def, .v
@@ -145,7 +156,8 @@ What a block provides
        data pins
    * - pdn.tcl
      - supply connections and the power grid
-   * - place.tcl, cts.tcl, grt.tcl, route.tcl, eco.tcl, final.tcl
+   * - place.tcl, cts.tcl, grt.tcl, route.tcl, eco.tcl, stubs.tcl,
+       sync.tcl, final.tcl
      - the stages above
    * - port_skew.tcl
      - the port registers of a clock found by timing query, and clock
