@@ -221,3 +221,23 @@ for release 1.0.
      - not read
      - not read
      - 18-cts-balance.rst
+   * - 19
+     - sign-off (SIGNOFF FAIL)
+     - -0.069 (sign-off)
+     - -0.069
+     - -0.049 (ff)
+     - 0
+     - 3 (sign-off), 16 (router)
+     - 132,589 (synthesis)
+     - 1.26
+     - 19-top-clearance.rst
+   * - 20
+     - sign-off (SIGNOFF FAIL on two stale pending rows)
+     - -0.069 (sign-off)
+     - -0.069
+     - +0.091
+     - 0 (run 19's global route)
+     - 1 (sign-off), 0 (router)
+     - 132,589 (synthesis)
+     - 1.26
+     - 20-last-stages.rst
