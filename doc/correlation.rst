@@ -7,11 +7,15 @@ specification requires the global-route estimate to follow the extraction
 closely enough that the stage margins mean something: the estimated wire
 capacitance within 10% of the extraction for 90% of the nets longer than
 200 um, and a global-route WNS within 0.4 ns of the sign-off WNS. This page
-records both on run 17 (runs/17-eco-signoff.rst), the run that release 1.0
-is made from, states how the estimates are derived from the kit, and gives
-the stage margins of the same run. Run 17 took run 16's database
-(runs/16-clock-tree-eco.rst) through the ECO stage, so its placement, clock
-tree, global route and detailed route are those of run 16.
+records both on run 20 (runs/20-last-stages.rst), the run whose views are
+committed, states how the estimates are derived from the kit, and gives
+the stage margins of the same run. Run 20 took run 19's database after its
+second ECO pass (runs/19-top-clearance.rst) through the ``stubs`` and
+``sync`` stages, so its placement, clock tree, global route, detailed route
+and ECO passes are those of run 19. The ``stubs`` stage cut back 58 met4
+strap ends above the macros and routed 23 nets again, and the ``sync``
+stage hung two synchronisers' second stages on the clock net of their first
+stage and routed those clock nets again.
 
 Comparison
 ----------
@@ -29,73 +33,75 @@ setup slack at the end of that stage with the route stage's 0.375 ns of
 uncertainty (reports/5_1_grt_slack.txt), and the sign-off WNS is the
 setup slack of ``func`` at ss_100C_1v60 from the sign-off report.
 
-.. list-table:: Run 17
+.. list-table:: Run 20
    :header-rows: 1
    :widths: 46 24 30
 
    * - Figure
      - Specification
-     - Run 17
+     - Run 20
    * - Long nets compared within 10% of extraction
      - at least 90%
-     - 68.9% of 5,927 (**missed**)
+     - 66.9% of 6,059 (**missed**)
    * - Global route over extraction, median
      -
-     - 0.959
+     - 0.953
    * - Global-route WNS
      -
-     - -1.021 ns
+     - -0.027 ns
    * - Sign-off WNS
      -
-     - -0.903 ns
+     - -0.069 ns
    * - Gap between the two
      - at most 0.4 ns
-     - 0.118 ns (met)
+     - 0.042 ns (met)
    * - Long nets without a global-route estimate
      - at most 1%
-     - 88 of 6,015 (**missed**)
+     - 98 of 6,157 (**missed**)
 
-The script's lines in run 17's ``make signoff``::
+The script's lines in run 20's ``make release``::
 
-   6015 nets over 200 um as routed, 5927 compared; global route over extraction at the median 0.959
-   OPEN capacitance: 68.9% of 5927 nets over 200 um within 10% of extraction, at least 90%
-   OPEN unmatched: 88 of 6015 long nets not compared, 0 SPEF nets not in the database, 0 other SPEF warnings, at most 1% in all
-   PASS wns: global route -1.021 ns, sign-off -0.903 ns (func, ss_100C_1v60), 0.118 ns apart, at most 0.4
+   6157 nets over 200 um as routed, 6059 compared; global route over extraction at the median 0.953
+   OPEN capacitance: 66.9% of 6059 nets over 200 um within 10% of extraction, at least 90%
+   OPEN unmatched: 98 of 6157 long nets not compared, 0 SPEF nets not in the database, 0 other SPEF warnings, at most 1% in all
+   PASS wns: global route -0.027 ns, sign-off -0.069 ns (func, ss_100C_1v60), 0.042 ns apart, at most 0.4
 
 Both misses stand in signoff/pending, so the script reports them as open
 and ends with ``CORRELATION PASS``.
 
 The nets furthest from their extraction are detours of the global route.
-The router laid the four below at a seventeenth to an eighth of the global
-route's length. Two of them leave the track store's read capture registers:
+The global route gave the four below 3.6 to 4.7 times the length that the
+router laid. The worst reads +314%, against +1,027% on run 17:
 
 .. code-block:: text
 
    net                                          routed_um  grt_um  grt_fF  spef_fF   change
-   scan_enable_buffer_943_net                       214.2  3581.1  485.07    43.06  +1026.6%
-   u_track_store.g_slice[3].u_sram.dout1_q[24]      244.5  2656.5  330.22    52.52   +528.8%
-   net25934                                         213.5  2180.4  304.25    49.62   +513.2%
-   u_track_store.g_slice[1].u_sram.dout1_q[0]       272.3  2270.1  301.92    54.06   +458.5%
+   net34726                                         260.5   931.5  162.86    39.36  +313.8%
+   g_lane[2].u_lane.l1_dty[12]                      235.6   938.4  159.11    40.10  +296.8%
+   net26268                                         224.8  1048.8  159.63    40.24  +296.7%
+   scan_enable_buffer_101_net                       332.1  1228.2  233.67    64.59  +261.8%
 
-In run 17 the two WNS figures are of the same path, from
+In run 20 the two WNS figures are of the same path, from
 ``u_intake.trk_data_q[57]_reg`` into ``u_intake.u_divider.sat_q[0]_reg``.
-It passes through two dlygate4sd3_1 hold cells that the clock-tree stage
-added (1.24 and 1.30 ns at global route). The path has the same 71 pins at
-both stages, and the ECO stage upsized five of its gates. The gap of
-0.118 ns is therefore the estimate's error on this one path, together with
-those five gates. It says little about other paths, since the ECO stage
-changed 511 cells in all, 122 of them hold buffers.
+It carries no hold cell. Its launch register is a port register, which the
+port balance clocks through four more clock buffers, 1.56 ns after the
+divider's register at sign-off. The path has the same 77 pins, clock paths
+included, at both stages, and the ECO passes upsized three of its gates.
+The gap of 0.042 ns is therefore the estimate's error on this one path,
+together with those three gates. It says little about other paths, since
+the two ECO passes changed 546 and 64 cells, 40 of them hold buffers.
 
 Nets without an estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 88 long nets that have no global-route figure (``net44027`` to
-``net44151``) are not in the routed database before the ECO stage, whose
-last net is ``net44026``. The ECO stage's repair created them after the
-global route had written its report. They are counted as unmatched, and
-they alone take that figure over its 1%. A further 240 nets have no
-detailed route in the database, 213 of them SRAM data outputs. OpenROAD
-reports them (GRT-0239), and they are not counted as long nets.
+The 98 long nets that have no global-route figure (``net44390`` to
+``net44680``) are numbered after the last net of the global-route report
+(``net44389``). The repair of the two ECO passes, which added 189 buffers,
+created them after the global route had written its report. They are
+counted as unmatched, and they alone take that figure over its 1%. A
+further 236 nets have no detailed route in the database, 213 of them SRAM
+data outputs. OpenROAD reports them (GRT-0239), and they are not counted as
+long nets.
 
 Estimates
 ---------
@@ -191,10 +197,10 @@ against placement, 1.091 for clock nets against the clock-tree stage).
      - 0.241, 0.815
      - 0.190, 1.231
 
-The factors were fitted on run 11 and applied unchanged to runs 15 and 17.
-On run 11 they put 72.5% of the long nets within 10% at a median of 0.970.
-Run 15, routed with them, reads 69.5% and 0.959, and run 17 68.9% and
-0.959.
+The factors were fitted on run 11 and applied unchanged to every later
+run. On run 11 they put 72.5% of the long nets within 10% at a median of
+0.970. Run 15, routed with them, reads 69.5% and 0.959, run 17 68.9% and
+0.959, and run 20 66.9% and 0.953.
 
 Stage margins
 -------------
@@ -203,12 +209,12 @@ Each stage times its database at ss_100C_1v60 with the SDC's 0.375 ns of
 setup uncertainty plus its own margin, and must end at a WNS of zero or
 better. scripts/stage_margins.tcl reads the stage reports and the sign-off
 report, and checks that the uncertainty on every reported path is the
-stage's own. Run 17 made one ECO pass, so its last stage report is
-reports/5_3_eco.rpt, which the script of that run read. The flow now runs
-the ECO stage twice and the script reads the second pass (5_4_eco.rpt). On
-run 17's reports it gives:
+stage's own. Its last stage report is that of the second ECO pass
+(reports/5_4_eco.rpt). The ``stubs`` and ``sync`` stages come after that
+database and write no timing report, so their changes show only in the
+sign-off row. On run 20's reports it gives:
 
-.. list-table:: Run 17, slow corner
+.. list-table:: Run 20, slow corner
    :header-rows: 1
 
    * - Stage
@@ -220,61 +226,61 @@ run 17's reports it gives:
    * - placement
      - 1.0
      - 1.375
-     - +0.35
+     - +0.11
      - 0
      - 0.05
    * - clock tree
      - 0.6
      - 0.975
-     - +0.19
-     - 0
-     - 0.08
+     - -1.60
+     - -8.42
+     - -0.02
    * - global route
      - 0
      - 0.375
-     - -1.02
-     - -3.51
-     - 0.07
+     - -0.03
+     - -0.03
+     - -0.05
    * - detailed route and ECO
      - 0
      - 0.375
-     - -1.82
-     - -8.38
-     - 0.09
+     - -0.06
+     - -0.06
+     - -0.05
    * - sign-off
      - 0
      - 0.375
-     - -0.903
-     - -2.615
-     - 0.086
+     - -0.069
+     - -0.069
+     - 0.091
 
-The sign-off TNS is the sign-off's own figure (6 endpoints, 2.615 ns in
-all), which the script does not print. Placement and the clock tree meet
-their margins. The three later rows stand in signoff/pending, so the script
-reports them as open and ends with ``STAGE_MARGINS PASS``. The causes are:
+The sign-off TNS is the sign-off's own figure (one endpoint, 0.069 ns in
+all), which the script does not print. Placement meets its margin. The
+clock-tree row was not in signoff/pending when run 20's release ran, so
+the script failed (``STAGE_MARGINS FAIL``). The three later rows were
+listed there with run 17's figures and were reported as open. All four
+rows now stand in signoff/pending with run 20's figures, and the script
+has not been run since. From the clock tree on, the stage reports give
+hold down to -0.05 ns and do not name the path. The sign-off meets hold
+(+0.091 ns at tt), and the hold miss of run 19's sign-off, between the two
+stages of ``u_ring.u_capture_sync``, is gone after the ``sync`` stage put
+both stages on one clock net. The causes of the setup misses are:
 
-- Placement and clock tree. The kinematics unit registers its multiplier
-  operands a cycle ahead (the plan's kinematics unit), which removed run
-  15's failing operand select. The tree builder clusters the clock gates
-  like the registers, each clock port drives the tree through a root
-  buffer, and clock wires are buffered every 300 um. Hold repair in the
-  clock-tree stage added 3,390 buffers.
-- Global route. The worst path runs from ``u_intake.trk_data_q[57]_reg``
-  into ``u_intake.u_divider.sat_q[0]_reg`` through two dlygate4sd3_1 cells
-  (1.24 and 1.30 ns) that the clock-tree stage's hold repair put on it. The
-  launch register is clocked through the intake's input gate up to 0.9 ns
-  ahead of the divider's registers, so the hold repair padded a path that
-  setup needs, and the repair after global routing does not remove the
-  cells. The clock-tree stage has since balanced the port registers and
-  kept 0.5 ns of setup slack in its hold repair. Neither is in run 17.
-- Detailed route and ECO. Before the ECO stage the extracted block read
-  -1.092 ns. On the ECO stage's own extraction the worst path is the flow's
-  own bound on ``scan_en`` into the ring's scan-enable pins (-1.820 ns),
-  through a scan-enable buffer whose wire goes round the track-store row.
-  The ``func`` sign-off holds ``scan_en`` at 0 and ``shift`` times it at
-  40 ns. In ``clk`` the worst is -0.931 ns, on the intake path above.
-- Sign-off. Six endpoints miss, all on the intake path above
-  (-0.903 ns).
+- Clock tree. The stage read -0.821 ns before its hold repair and
+  -1.600 ns after it, which added 2,564 buffers. The worst path then runs
+  from ``u_intake.trk_data_q[57]_reg`` into
+  ``u_intake.u_divider.sat_q[0]_reg``. Its launch register is a port
+  register, which the stage's port balance (178 buffers for the port
+  registers of ``clk``) put behind three more clock buffers (0.84 ns), so
+  that it is clocked 1.28 ns after the divider's register.
+- Global route. The same path reads -0.027 ns after the stage's repair,
+  from -2.673 ns after its diodes. The stage balanced the port registers
+  again on the global routes with 43 more buffers, which left them at
+  7.131 to 7.477 ns.
+- Detailed route and ECO. On the stages' own extractions the same path
+  reads -0.210 ns after detailed routing, -0.158 ns after the first ECO
+  pass and -0.064 ns after the second.
+- Sign-off. One endpoint misses, on the same path (-0.069 ns).
 
 Not checked
 -----------
@@ -282,7 +288,7 @@ Not checked
 - The correlation was measured at the slow corner only. The fast and
   typical extractions were not compared with an estimate.
 - The layer factors were fitted on run 11 and have not been fitted again on
-  run 15 or run 17. The fit is not scripted in the repository.
+  any later run. The fit is not scripted in the repository.
 - A per-layer RC cannot reach 90% within 10% on its own. On run 11 even a
   fit of the extraction on the routed lengths per layer put 91.3% of the
   long nets within 10%, and the best per-layer values on the global routes
@@ -290,7 +296,7 @@ Not checked
   layers than the router, so the capacitance target needs a global route
   that follows the router more closely, not new RC values.
 - The placement and clock-tree estimates were not compared net by net with
-  the extraction on run 17.
-- The second ECO pass of the current flow was run on run 17's database as
-  a probe only (-0.583 ns on its own extraction). It has no sign-off
-  extraction, so neither requirement was measured on it.
+  the extraction on run 20.
+- The ``stubs`` and ``sync`` stages were timed only by the sign-off run.
+  Its setup figure equals that of run 19's sign-off (-0.069 ns), which ran
+  without them.

@@ -6,16 +6,18 @@ met1, met4 and met5, eight SRAM macros inside, and its signal pins on the
 west, east and south edges. What is seen at the ports is specified in the
 interface document (doc/interface.rst), and the plan gives the floorplan and
 clocking. This page gives what the chip level must provide and may assume.
-Its figures are those of run 17 (runs/17-eco-signoff.rst), from which
-release 1.0 is made. Run 17 is **not signed off**, and the last section
-lists what is open.
+Its figures are those of run 20 (runs/20-last-stages.rst), whose abstract
+and timing models are the ones in views/. Release 1.0 holds run 17's views,
+not these. Run 20 is **not signed off**, and the last section lists what is
+open.
 
 Outline
 -------
 
-The outline and the macro places are those of run 17's final database and
-abstract. They are set by the floorplan, which has not changed since
-run 15.
+The outline and the macro places are those of run 20's final database and
+abstract. Run 20 keeps run 19's floorplan, which leaves 6 um clear above
+each macro row as well as below it, so the candidate-store row lies 6.9 um
+lower than in run 17.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ run 15.
    * - Macros
      - eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` in R0, in two rows:
        the track store at y = 182.9 to 580.4 um and the candidate store at
-       y = 1,142.0 to 1,539.5 um, each row from x = 295.78 to 2,348.76 um
+       y = 1,135.1 to 1,532.6 um, each row from x = 295.78 to 2,348.76 um
 
 Pins
 ----
@@ -43,11 +45,11 @@ Pins
 Every signal pin is on the die edge. The pins of one group fill a run of
 evenly spaced slots without a gap. Within a group the bit order is the one
 that the pin placer chose, and the constraints do not fix it, so the chip
-must take each bit's position from the LEF abstract of the release
+must take each bit's position from the committed LEF abstract
 (views/becard_vtp.lef). Positions below are the centre of the pin along its
-edge, as run 17's abstract has them.
+edge, as run 20's abstract has them. They have not moved since run 17.
 
-.. list-table:: Signal pins, run 17
+.. list-table:: Signal pins, run 20
    :header-rows: 1
    :widths: 30 8 8 14 40
 
@@ -72,12 +74,12 @@ edge, as run 17's abstract has them.
    * - ``scan_in[7:0]``
      - south
      - met2
-     - 0.14 x 0.48
+     - 0.14 x 0.485
      - x = 629.05 + 0.92 n for ``scan_in[n]``
    * - ``ring_*``, ``scan_out[7:0]``, ``scan_en``, ``test_mode`` (18)
      - south
      - met2
-     - 0.14 x 0.48
+     - 0.14 x 0.485
      - x = 1,249.13 + 0.92 k, k = 0 to 17, in the order of the next table
    * - ``clk``
      - south
@@ -131,27 +133,27 @@ width. They alternate 27.2 um apart, so each net repeats every 54.4 um:
      - 28
      - y = 65.28 + 54.4 k, k = 0 to 27 (last at 1,534.08)
 
-One more ``VDD`` strap lies over the strip above the candidate-store row,
-at y = 1,548.7 um from x = 293.14 to 2,318.74 um. It does not reach either
-edge. The abstract leaves met5 open apart from these pins, so that the
+Run 20's abstract has no other supply shape. The short ``VDD`` strap over
+the strip above the candidate-store row, which run 17's abstract had, is
+not in it. The abstract leaves met5 open apart from these pins, so that the
 chip's horizontal met5 straps can cross the block. A chip strap over the
 block either lies on one of the centre lines above with the same net, and
 then feeds the block's strap, or keeps met5 spacing from every pin shape.
 
-On run 17 the sign-off's static IR drop is 0.063% on ``VDD`` (1.14 mV, at
+On run 20 the sign-off's static IR drop is 0.058% on ``VDD`` (1.04 mV, at
 ``u_cand_store.g_slice[3]``) and 0.058% on ``VSS`` (1.04 mV, at
 ``u_track_store.g_slice[3]``), against the specification's 3% per rail.
-It takes each cell's power from the testbench's workload at tt, 174.5 mW
+It takes each cell's power from the testbench's workload at tt, 175.6 mW
 in all. Each SRAM draws 3.08 mW by its Liberty view on that workload, and
 the sign-off adds the specification's assumed 6 mW to every macro
 (``macro_mw`` in the locked limits), so each SRAM counts 9.08 mW and the
-eight 72.6 mW. The drop therefore rests on more SRAM power than the
+eight 72.7 mW. The drop therefore rests on more SRAM power than the
 specification assumes, and it is an estimate, because the SRAM view is
 typical only. The sign-off feeds each net from all of its met5 pin shapes
-(85 for ``VDD``, 87 for ``VSS``) as ideal sources, along their whole
+(84 for ``VDD``, 87 for ``VSS``) as ideal sources, along their whole
 length. A chip feeds the straps only at the block edges, so the figure is
 optimistic. ``make ir-estimate`` (flow/becard_vtp/ir.tcl) feeds each strap
-at both ends only, on the placed database, but it was not run on run 17.
+at both ends only, on the placed database, but it was not run on run 20.
 The block's figure is the whole budget for one level. A chip that adds its
 own drop must share the 3% between the levels.
 
@@ -172,13 +174,13 @@ Clocks
        synchronises every control that crosses between the two clocks.
 
 The tree inside the block is large, and its insertion delay must be
-allowed for at the chip level. The committed timing models (views/, run 17)
+allowed for at the chip level. The committed timing models (views/, run 20)
 give it as the earliest early and the latest late arrival at the clock's
 flip-flops, with the 5% OCV derate, counted from the arrival at the loads of
 the clock port's net. The mean is the sign-off's mean arrival at the registers,
 from which the port budgets below count.
 
-.. list-table:: Insertion delay in the committed models, run 17 (ns)
+.. list-table:: Insertion delay in the committed models, run 20 (ns)
    :header-rows: 1
    :widths: 12 20 24 24 20
 
@@ -189,43 +191,43 @@ from which the port budgets below count.
      - Mean at the registers
    * - ``clk``
      - ss_100C_1v60
-     - 4.479, 4.733
-     - 7.576, 7.539
-     - 5.857
+     - 4.672, 4.954
+     - 8.086, 8.005
+     - 5.950
    * - ``clk``
      - tt_025C_1v80
-     - 2.514, 2.667
-     - 4.169, 4.198
-     - 3.259
+     - 2.620, 2.785
+     - 4.481, 4.485
+     - 3.314
    * - ``clk``
      - ff_n40C_1v95
-     - 1.679, 1.794
-     - 2.733, 2.804
-     - 2.162
+     - 1.752, 1.876
+     - 2.930, 2.986
+     - 2.203
    * - ``ring_clk``
      - ss_100C_1v60
-     - 3.177, 3.284
-     - 5.309, 5.242
-     - 4.435
+     - 2.797, 3.016
+     - 5.039, 4.782
+     - 3.976
    * - ``ring_clk``
      - tt_025C_1v80
-     - 1.791, 1.863
-     - 2.922, 2.923
-     - 2.445
+     - 1.566, 1.696
+     - 2.752, 2.678
+     - 2.202
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 1.184, 1.254
-     - 1.908, 1.947
-     - 1.605
+     - 1.043, 1.138
+     - 1.782, 1.785
+     - 1.449
 
 scripts/check_final.tcl times the late arrival of the rising edge at every
 clock pin on the sign-off extraction, from the clock edge at the port, at
-the slow and fast corners. On run 17 it gives ``clk`` 4.993 to 7.618 ns at
-the 15,385 registers and 5.176 to 6.782 ns at the 16 SRAM clock pins at ss,
-and 1.873 to 2.750 ns and 1.938 to 2.520 ns at ff. ``ring_clk`` reaches its
-356 registers at 3.558 to 5.356 ns at ss and 1.328 to 1.927 ns at ff. The
-check's latest figures lie 17 to 47 ps above the models', because they hold
-the delay from the port to the loads of its net.
+the slow and fast corners. On run 20 it gives ``clk`` 5.207 to 8.129 ns at
+the 15,385 registers and 5.599 to 7.332 ns at the 16 SRAM clock pins at ss,
+and 1.954 to 2.947 ns and 2.091 to 2.683 ns at ff. ``ring_clk`` reaches its
+356 registers at 3.139 to 5.086 ns at ss and 1.171 to 1.801 ns at ff. The
+check's latest figures lie 17 to 47 ps above the models' latest rising
+arrival, because they hold the delay from the port to the loads of its net.
 The check does not time the typical corner, so the arrival range at the
 registers and SRAM clock pins was not measured at tt.
 
@@ -307,7 +309,7 @@ is held inactive, and every clock gate is open while ``scan_en`` is high.
 Scan chains
 -----------
 
-.. list-table:: Run 17
+.. list-table:: Run 20
    :header-rows: 1
    :widths: 12 16 18 22 32
 
@@ -319,49 +321,52 @@ Scan chains
    * - 0
      - ``clk``
      - 2,197
-     - 29,036
+     - 28,880
      - ``scan_in[0]`` to ``scan_out[0]``
    * - 1
      - ``clk``
      - 2,198
-     - 24,097
+     - 24,002
      - ``scan_in[1]`` to ``scan_out[1]``
    * - 2
      - ``clk``
      - 2,197
-     - 33,007
+     - 31,954
      - ``scan_in[2]`` to ``scan_out[2]``
    * - 3
      - ``clk``
-     - 2,198
-     - 31,273
+     - 2,199
+     - 29,742
      - ``scan_in[3]`` to ``scan_out[3]``
    * - 4
      - ``clk``
-     - 2,198
-     - 30,242
+     - 2,197
+     - 29,582
      - ``scan_in[4]`` to ``scan_out[4]``
    * - 5
      - ``clk``
-     - 2,199
-     - 29,471
+     - 2,200
+     - 29,374
      - ``scan_in[5]`` to ``scan_out[5]``
    * - 6
      - ``clk``
-     - 2,198
-     - 27,182
+     - 2,197
+     - 27,241
      - ``scan_in[6]`` to ``scan_out[6]``
    * - 7
      - ``ring_clk``
      - 356
-     - 13,766
+     - 11,738
      - ``scan_in[7]`` to ``scan_out[7]``
 
 The chains hold all 15,741 flops. No chain mixes clocks, so no lockup latch
 is needed. They are stitched by location after global placement and
-change whenever placement is run again. ``make scan-shift`` shifts a
-pattern through every chain of the final netlist, and the sign-off times
-``shift`` at ss and ff. Both passed on run 17. In operation ``scan_out``
+change whenever placement is run again. Run 20 keeps run 19's placement and
+its chains, and the lengths are those of the stitching report. ``make
+scan-shift`` shifts a pattern through every chain of the final netlist, and
+the sign-off times ``shift`` at ss and ff. On run 20 every chain shifted as
+reported, and ``shift`` met setup and hold at every corner. Only its port
+skew misses, at ss (last section). In operation ``scan_out``
 carries no defined value. Capture (``test_mode`` high, ``scan_en`` low) has
 no constraint mode and is not timed.
 
@@ -396,11 +401,9 @@ Views
 own extraction of it at the three corners (the kit's OpenRCX rules and via
 resistance), and ``make gds`` the layout. The abstract and the timing models
 are also committed in views/ (``make views-commit``), and the sign-off holds
-them equal to the ones just built. views/ holds run 17's abstract and its
-six models, and ``signoff run --only rebuilt`` finds all seven equal to run
-17's build. The min models were written after run 17's sign-off run, whose
-own ``rebuilt`` check compared the abstract and the three setup models of
-the build as it then stood.
+them equal to the ones just built. views/ holds run 20's abstract and its
+six models, and the ``rebuilt`` check of run 20's sign-off run found all
+seven equal to run 20's build.
 
 .. list-table::
    :header-rows: 1
@@ -458,20 +461,21 @@ instead of a budget.
 
 The port budgets count from the clock arrival at the register that the
 sign-off picks nearest the mean (previous section), its late arrival for
-maximum delays and its early arrival for minimum delays. On run 17 that
-register is ``u_track_store.g_slice[2].u_sram.dout1_q[16]_reg`` at ss, at
-6.150 and 5.564 ns (mean 5.857 ns), and ``u_kinematics.ev[6]_reg`` at ff,
-at 2.270 and 2.054 ns (mean 2.162 ns). For ``ring_clk`` it is
-``u_ring.capture_hold[63]_reg`` at ss (4.566 and 4.132 ns, mean 4.435 ns)
-and ``u_ring.ring[96]_reg`` at ff (1.713 and 1.550 ns, mean 1.605 ns).
+maximum delays and its early arrival for minimum delays. On run 20 that
+register is ``g_lane[3].u_lane.g_entry[0].g_upper.value[7]_reg`` at ss, at
+6.248 and 5.653 ns (mean 5.950 ns), and
+``g_lane[3].u_lane.u_recip.r4_product[3]_reg`` at ff, at 2.313 and
+2.093 ns (mean 2.203 ns). For ``ring_clk`` it is ``u_ring.ring[226]_reg``
+at ss (4.175 and 3.777 ns, mean 3.976 ns) and ``u_ring.ring[194]_reg`` at
+ff (1.522 and 1.377 ns, mean 1.449 ns).
 
 ``make model-check`` times the ss and ff models in a top that drives and
 loads every port with the budgets, and compares each port's setup and hold
 slack, rise and fall apart, with the routed block's own. The limit is the
-larger of 20 ps and 2% of the port's clock period. On run 17's database
+larger of 20 ps and 2% of the port's clock period. On run 20's database
 and committed models every port passes:
 
-.. list-table:: Model check, run 17, largest difference (ps)
+.. list-table:: Model check, run 20, largest difference (ps)
    :header-rows: 1
    :widths: 20 20 15 15 15 15
 
@@ -483,9 +487,9 @@ and committed models every port passes:
      - ff hold
    * - ``trk_*``
      - 250
-     - -1
      - +1
      - -1
+     - 0
      - 0
    * - ``dec_*``
      - 250
@@ -495,61 +499,63 @@ and committed models every port passes:
      - 0
    * - ``scan_*``
      - 250 (``clk``), 2,000 (``ring_clk``)
-     - -2
-     - +2
      - -1
      - +1
+     - 0
+     - 0
    * - ``ring_*``
      - 2,000
-     - +9
-     - -8
-     - +5
-     - -4
+     - -3
+     - +3
+     - +1
+     - -1
 
 The difference is the model's slack less the block's, so a negative one
 means that the model reads worse than the block. The writer takes the
 latest early and the earliest late arrival among a clock port's loads so
-that no arc reads better. Even so, on run 17 some arcs read up to 9 ps
-better than the block (``ring_in`` setup at ss), well within the limit.
+that no arc reads better. Even so, on run 20 some arcs read up to 3 ps
+better than the block (``ring_capture`` hold at ss), well within the limit.
 The tt model is written the same way but is not timed against the block.
 
 Not signed off
 --------------
 
-The whole sign-off run on run 17 (``signoff run --record``) ended SIGNOFF
-OPEN: 22 checks passed, and routing, antenna, drc, lvs, slack, clocks and
-electrical are open. Each miss below stands in signoff/pending with its
-figure. Hold is met at every corner in both modes (+0.086 ns at ff).
+The sign-off run of run 20 (``signoff run --record`` within ``make
+release``) ended SIGNOFF FAIL: 22 checks passed, routing and lvs failed,
+and antenna, drc, slack, clocks and electrical are open. Routing and LVS
+are clean. They failed only because signoff/pending still held run 17's
+rows for them, which matched nothing. Those rows have since been dropped,
+and each miss below stands in signoff/pending with its run 20 figure. Hold
+is met at every corner in both modes (+0.091 ns at tt, +0.097 ns at ff).
 
-- Setup misses by 0.903 ns at ss, on 6 endpoints from
+- Setup misses by 0.069 ns at ss, on one endpoint, from
   ``u_intake.trk_data_q[57]_reg`` into ``u_intake.u_divider.sat_q[0]_reg``.
-  The path carries 2.5 ns of hold cells that the clock-tree stage added,
-  because the intake's input registers are clocked through their gate up
-  to 0.9 ns ahead of the divider.
+  The launch register is a port register, which the flow's port balance
+  clocks through four more clock buffers, so that it is clocked 1.56 ns
+  after the divider's register.
 - The registers at the ports must be clocked within 0.5 ns of the mean
-  arrival. At ss 76 of the 186 port registers of ``clk`` are over, up to
-  1.020 ns (``u_intake.drop_high_q[19]_reg`` at 6.877 ns against the mean
-  5.857 ns), and at tt the worst is 0.545 ns. Run 17's flow does not
-  balance the port registers.
-- Clock-pin slew reaches 393.4 ps at tt, with 167 of 15,741 clock pins
-  over 150 ps.
+  arrival. At ss all 186 port registers of ``clk`` are over, up to
+  1.216 ns (``u_intake.op_position_q[31][2]_reg`` at 7.166 ns against the
+  mean 5.950 ns), and at tt 95 are over, the worst at 0.655 ns. At ff the
+  worst is 0.413 ns. In ``shift`` the same register misses its 1.2 ns limit
+  by 16 ps at ss. Run 20's flow balances the port registers to within
+  0.35 ns of the latest of them, not to the mean.
+- Clock-pin slew reaches 329.3 ps at tt, on
+  ``g_lane[3].u_lane.l1_dy[13]_reg/CLK``, with 88 of 15,741 clock pins over
+  150 ps.
 - The clock tree misses its plan. The arrival spread of ``clk`` is
-  2.625 ns at ss and 0.877 ns at ff, and its latest arrival 7.618 ns at ss.
-  ``ring_clk`` spreads 1.798 ns and arrives at most 5.356 ns at ss. The
+  2.923 ns at ss and 0.993 ns at ff, and its latest arrival 8.129 ns at ss.
+  ``ring_clk`` spreads 1.948 ns and arrives at most 5.086 ns at ss. The
   plan allows 0.25 ns and 2.0 ns.
-- 477 pins break the slew limit at ss (88 at tt, 5 at ff), worst 3.839 ns
-  at ``scan_enable_buffer_768/A`` on a ``scan_en`` net that goes round the
-  track store. 285 of them are antenna diode pins on long nets. One pin
-  breaks the capacitance limit at ss (146.7 fF on
-  ``u_intake.ts_wr_data[14]_reg/Q`` against 102.5 fF). The ECO stage
-  repaired these nets on their placement estimate.
-- Routing, DRC and LVS are not clean at the top edge of the track store's
-  slices 0 and 1, on three nets whose pins stand just above it
-  (``g_lane[2].u_lane._16749_``, ``bus_data[36]`` and ``net40046``). The
-  routing check finds 12 met3 spacing violations, 44 shorts and 6 supply
-  shorts, DRC 1 m2.2 and 4 m3.2 violations, and LVS one short between
-  ``VDD``, ``VSS`` and ``g_lane[2].u_lane._16749_`` and three wires
-  touching the macros' inner met1 and met2.
-- Four nets break the antenna ratio, worst 675.07 against 400 on
-  ``u_rank._5893_``.
+- 173 pins break the slew limit at ss (9 at tt, 9 at ff), worst 2.402 ns
+  at ``u_rank.g_entry[2].g_upper.value[32]_reg/SCD``. Two pins break the
+  capacitance limit at ss: ``u_track_store.g_slice[1].u_sram.u_macro/dout1[2]``
+  at 126.1 fF against 27.56 fF, and
+  ``u_rank.g_entry[2].g_upper.value[25]_reg/Q`` at 173.4 fF against
+  107.1 fF. Their causes were not traced.
+- DRC finds one npc.2 violation, at (169.82, 1,168.11) um, between two
+  cells that abut in a row of the lane band (``place28641`` and
+  ``g_lane[0].u_lane._28843_``).
+- One net breaks the antenna ratio, 432.46 against 400 on met3 of
+  ``scan_enable_buffer_265_net`` at ``u_intake.drop_low_q[7]_reg/SCE``.
 - The correlation and stage-margin targets are missed (doc/correlation.rst).

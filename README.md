@@ -48,7 +48,6 @@ Each item is in signoff/pending with its run 20 figure.
 - Correlation: a per-layer RC cannot follow the nets that the global route detours.
 - The plan's clock budgets (0.25 ns spread, 2.0 ns insertion at ss) look unreachable on this die and were not re-derived.
 - The sign-off IR drop is fed over all met5 pin shapes; the RTL match rests on random cycles for 687 of 48,152 compare points; equivalence and RTL match compare with `scan_en` low only.
-- doc/integration.rst and doc/correlation.rst still give run 17's figures.
 
 Closed: the specification (doc/interface.rst, doc/plan.rst) and its review tables (doc/design_review.rst); the reference model and the testbench; the RTL of every unit at full size with `LANES` = 4 (frozen at commit 280a0f7, with two later changes: the clock gates behind `vtp_clock_gate`, and the kinematics operands registered a cycle ahead, each with its reason in doc/plan.rst); the flow from synthesis to GDS and the hand-off views; the integration notes, the correlation record and the flow reference; the proofs that the sign-off's one surviving mutant (`u_kinematics.busy` never reset) and `u_record.grow_item` never reset change no output, on the gated RTL (`make mutant-proof`: MUTANT_PROOF PASS, six tasks in about eight minutes, doc/verification.rst). The design has one level, so flat timing across a hierarchy does not apply. runs/release-checklist.rst goes through the deliverables and exit criteria.
 
