@@ -38,7 +38,8 @@ Stages
      - place.tcl
      - 3_1_global.odb, 3_place.odb
      - port buffers, global placement, scan stitching, scan-enable tree
-       split at the macro rows, repair, legalisation
+       split at the macro rows, clock gates at the middle of their
+       registers, repair, legalisation
    * - ``cts``
      - cts.tcl, port_skew.tcl
      - 4_cts.odb
@@ -161,8 +162,9 @@ What a block provides
      - the stages above
    * - port_skew.tcl
      - the port registers of a clock found by timing query, and clock
-       buffers that delay the early ones into a window, and their arrivals
-       at each stage
+       buffers that delay the early ones to within a window of the mean
+       arrival of all the clock's registers, and their arrivals at each
+       stage
    * - ir.tcl
      - IR drop estimate at placement
    * - views_spef.tcl

@@ -127,14 +127,14 @@ report_clock_latency -include_internal_latency > $report_dir/4_cts_latency.rpt
 timing_report 4_1_tree
 
 # The specification holds the core clock's port registers within 0.5 ns of
-# their mean arrival at ss. The builder balances the gated branches against
-# the free ones only coarsely (run 16's routed block: 5.172 to 7.182 ns).
-# The early ones are delayed here, before the hold repair, so that the hold
-# repair sees the final skew and the router gets the buffers with the rest
-# of the tree: the same balance on the routed block (run 16's ECO stage)
-# took 216 buffers and 358 more hold buffers, and stalled the router. The
-# window is 0.35 ns on this estimate, which leaves 0.15 ns for the
-# extraction to differ.
+# the clock's mean arrival at its registers, at ss. The builder balances the
+# gated branches against the free ones only coarsely (run 16's routed
+# block: 5.172 to 7.182 ns). The early ones are delayed here, before the
+# hold repair, so that the hold repair sees the final skew and the router
+# gets the buffers with the rest of the tree: the same balance on the
+# routed block (run 16's ECO stage) took 216 buffers and 358 more hold
+# buffers, and stalled the router. The window is 0.35 ns on this estimate,
+# which leaves 0.15 ns for the extraction to differ.
 source flow/becard_vtp/port_skew.tcl
 file delete -force $report_dir/4_cts_port_skew.txt
 set skew_buffers [balance_port_registers $core_clock {trk_* scan_in*} {dec_* scan_out*} 0.35 \

@@ -91,11 +91,11 @@ estimate_parasitics -global_routing
 timing_report 5_1_grt_routed
 
 # The port registers of the core clock are balanced again on the global
-# routes. The clock-tree stage's balance on the placement estimate held them
-# within 0.35 ns there (run 18: 6.365 to 6.714 ns at ss), but the routed
-# block read a mean of 5.919 ns and a latest of 7.073 ns. Each round of
-# buffers is legalised and routed before the next round reads the arrivals
-# again, and the hold repair below sees the result.
+# routes, since the placement estimate does not hold there: the port
+# registers that run 19's tree stage left at 6.879 to 7.228 ns read 6.703
+# to 7.477 ns on the global routes. Each round of buffers is legalised and
+# routed before the next round reads the arrivals again, and the hold
+# repair below sees the result.
 source flow/becard_vtp/port_skew.tcl
 set skew_report $report_dir/5_1_grt_port_skew.txt
 file delete -force $skew_report

@@ -18,10 +18,13 @@ add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # The SRAM supply is on four upright met4 bars, which the met5 straps land on.
-# Under each macro the met4 straps stop 5 um short of it, where the rows also
-# end, so that the port-0 pins' met4 drops have room to turn.
+# Under and over each macro the met4 straps stop 5 um short of it, where the
+# rows also end, so that the data pins' met4 drops have room to turn. Over
+# the macros the straps ran down to 0.6 um from the edge, four port-1 data
+# pins of the candidate store lay under a VDD strap there, and run 19's
+# router left its last violations on them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
-    -orient R0 -halo {0 5 0 0} -grid_over_boundary
+    -orient R0 -halo {0 5 0 5} -grid_over_boundary
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

@@ -64,6 +64,31 @@ unset_dont_touch $sync_nets
 scan_stitch_chains $scan_chains $sync_first_stage $report_dir/scan_chains.txt
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $sync_first_stage] -filter "direction==output"]]
 scan_enable_tree $scan_enable_fanout $scan_enable_buffer 1
+
+# Clock gates at the middle of their registers. The placer puts a gate by
+# its enable logic, and in run 19 the intake's input gate stood so far from
+# its registers that the tree put three repeaters (0.9 ns at ss) between
+# them, which made the gated port registers the latest of the clock.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr count
+    }
+    if {!$count} continue
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    incr moved_gates
+}
+puts "place: $moved_gates clock gates moved to the middle of their registers"
 estimate_parasitics -placement
 save_stage 3_1_global
 timing_report 3_1_global

@@ -42,9 +42,25 @@ proc late_arrival {pin clock scene} {
     return $latest
 }
 
+# mean late arrival of a clock at all its registers, against which the
+# specification holds the port registers
+proc register_mean {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set time [late_arrival $pin $clock slow]
+        if {$time eq ""} continue
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
 # Delays the clock of every port register that arrives more than the window
-# before the latest one, a buffer on its leaf net at a time, so that all of
-# them lie within the window and therefore within it of their mean. The
+# before the mean arrival of all the clock's registers, a buffer on its leaf
+# net at a time. Sign-off counts port skew from that mean, not from the port
+# registers' own: run 19 balanced them to within 0.35 ns of the latest of
+# them, 1.2 ns after the clock's mean. Late ones are reported only. The
 # report is appended to, so that a stage that calls it once for each
 # incremental route keeps every round.
 proc balance_port_registers {clock inputs outputs window buffer report {rounds 8}} {
@@ -53,20 +69,23 @@ proc balance_port_registers {clock inputs outputs window buffer report {rounds 8
     set inserted 0
     for {set round 1} {$round <= $rounds} {incr round} {
         sta::worst_slack_cmd max
+        set mean [register_mean $clock]
         set times {}
         foreach pin $pins { lappend times [list [late_arrival $pin $clock slow] $pin] }
         set times [lsort -real -index 0 $times]
-        set latest [lindex $times end 0]
-        set sum 0.0
-        foreach entry $times { set sum [expr {$sum + [lindex $entry 0]}] }
-        puts $file [format "round %d: %d port registers of %s, %.3f to %.3f ns at slow (%s), mean %.3f" $round [llength $times] $clock [lindex $times 0 0] $latest [get_full_name [lindex $times end 1]] [expr {$sum / [llength $times]}]]
+        set late 0
+        foreach entry $times {
+            if {[lindex $entry 0] > $mean + $window} { incr late }
+        }
+        puts $file [format "round %d: %d port registers of %s, %.3f to %.3f ns at slow (%s), mean of all registers %.3f, %d over it by the window" \
+            $round [llength $times] $clock [lindex $times 0 0] [lindex $times end 0] [get_full_name [lindex $times end 1]] $mean $late]
 
         # A buffer serves the early registers of one leaf net within one
         # 80 um square, so that it drives no long wire.
         set groups {}
         foreach entry $times {
             lassign $entry time pin
-            if {$time >= $latest - $window} break
+            if {$time >= $mean - $window} break
             lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
             set key [list [get_full_name [get_nets -of_objects $pin]] [expr {$x / 80000}] [expr {$y / 80000}]]
             dict lappend groups $key $pin
@@ -104,12 +123,13 @@ proc report_port_arrivals {clock inputs outputs report} {
     set times [lsort -real -index 0 $times]
     set sum 0.0
     foreach entry $times { set sum [expr {$sum + [lindex $entry 0]}] }
-    set mean [expr {$sum / [llength $times]}]
+    set mean [register_mean $clock]
     set file [open $report w]
-    puts $file [format "%d port registers of %s at slow: %.3f to %.3f ns, mean %.3f" [llength $times] $clock [lindex $times 0 0] [lindex $times end 0] $mean]
+    puts $file [format "%d port registers of %s at slow: %.3f to %.3f ns, port mean %.3f, mean of all registers %.3f" \
+        [llength $times] $clock [lindex $times 0 0] [lindex $times end 0] [expr {$sum / [llength $times]}] $mean]
     foreach entry $times {
         puts $file [format "%8.3f %+7.3f %s" [lindex $entry 0] [expr {[lindex $entry 0] - $mean}] [lindex $entry 1]]
     }
     close $file
-    puts [format "port_skew: %s port registers %.3f to %.3f ns, mean %.3f" $clock [lindex $times 0 0] [lindex $times end 0] $mean]
+    puts [format "port_skew: %s port registers %.3f to %.3f ns, mean of all registers %.3f" $clock [lindex $times 0 0] [lindex $times end 0] $mean]
 }

@@ -342,14 +342,7 @@ proc scan_enable_tree {leaf_size buffer placed} {
         }
         foreach band [lsort -integer [dict keys $bands]] {
             set group [dict get $bands $band]
-            set x 0
-            set y 0
-            foreach item $group {
-                incr x [lindex $item 0]
-                incr y [lindex $item 1]
-            }
-            set at [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-            set out [buffer_port_net $net $buffer scan_enable_buffer_[incr ::scan_enable_buffers] $at]
+            set out [buffer_port_net $net $buffer scan_enable_buffer_[incr ::scan_enable_buffers] [centroid $group]]
             enable_group $group $out $leaf_size $buffer $placed
         }
         puts "scan: scan_en loads in [dict size $bands] bands between [llength $cuts] macro rows"
@@ -377,6 +370,16 @@ proc remove_buffer_tree {net} {
     }
 }
 
+proc centroid {items} {
+    set x 0
+    set y 0
+    foreach item $items {
+        incr x [lindex $item 0]
+        incr y [lindex $item 1]
+    }
+    return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
 proc enable_group {items net leaf_size buffer placed} {
     if {[llength $items] <= $leaf_size} {
         foreach item $items { [lindex $item 2] connect $net }
@@ -389,16 +392,7 @@ proc enable_group {items net leaf_size buffer placed} {
         set quarter [expr {[llength $side] / 2}]
         foreach group [list [lrange $side 0 [expr {$quarter - 1}]] [lrange $side $quarter end]] {
             if {![llength $group]} continue
-            set at {}
-            if {$placed} {
-                set x 0
-                set y 0
-                foreach item $group {
-                    incr x [lindex $item 0]
-                    incr y [lindex $item 1]
-                }
-                set at [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-            }
+            set at [expr {$placed ? [centroid $group] : {}}]
             set name scan_enable_buffer_[incr ::scan_enable_buffers]
             set out [buffer_port_net $net $buffer $name $at]
             enable_group $group $out $leaf_size $buffer $placed
