@@ -241,3 +241,13 @@ for release 1.0.
      - 132,589 (synthesis)
      - 1.26
      - 20-last-stages.rst
+   * - 21
+     - global route (probe)
+     - +0.145 (global route)
+     - 0
+     - -0.053 (ff)
+     - 0
+     - not routed
+     - 132,589 (synthesis)
+     - not read
+     - 21-gate-placement.rst

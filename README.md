@@ -22,7 +22,7 @@ Figures are run 20's unless a row says otherwise.
 | Event interval | at most 768 cycles | 758 cycles (bench `workload`) | met |
 | Decision latency | exactly 1,536 cycles | 1,536 minimum and maximum in every run | met |
 | Size | 132,000 cells planned, 1.5 times allowed | 132,589 cells at synthesis | met |
-| Outline | 1.6:1 at 46% starting utilisation | die 2,514.82 x 1,572.16 um (1.600:1); 57.7% of the placeable core at the end | met |
+| Outline | 1.6:1 at 46% starting utilisation | die 2,514.82 x 1,572.16 um (1.600:1); at the floorplan 46.08% by the sizing rule but 47.4% of the core less every hard blockage, which the floorplan check holds to 46 within 1 point; 57.7% of the placeable core at the end | **missed** by the floorplan check (open) |
 | Stage margins | WNS >= 0 with +1.0, +0.6 and 0 ns | placement +0.11, clock tree -1.60, global route -0.03, ECO -0.06 ns | **missed** from the clock tree on |
 | Signal layers | met1 to met4 | met1 to met4; met5 only for straps | met |
 | Scan | full scan, 8 chains, 0 to 6 on clk, 7 on ring_clk | 8 chains, 15,741 scan flops | met |
@@ -45,6 +45,7 @@ Each item is in signoff/pending with its run 20 figure.
 - Clock-pin slew, 88 pins over 150 ps at tt.
 - Electrical: 173 slew misses at ss, worst 2.402 ns on a rank register's scan input, and two capacitance misses, one an SRAM output whose capture register stands 19 um from the pin; their routes were not traced.
 - DRC: one npc.2 fault between a `buf_1` and an `and2_0` that abut; the placement padding covers only the tie cell. One antenna net.
+- Starting utilisation: the 6 um clearance above the macro rows and the candidate-store row one routing-cell step lower take placeable area, and the floorplan check reads 47.4% against 46% within 1 point. A 4 um clearance read 47.0% in a floorplan probe that was not routed.
 - Correlation: a per-layer RC cannot follow the nets that the global route detours.
 - The plan's clock budgets (0.25 ns spread, 2.0 ns insertion at ss) look unreachable on this die and were not re-derived.
 - The sign-off IR drop is fed over all met5 pin shapes; the RTL match rests on random cycles for 687 of 48,152 compare points; equivalence and RTL match compare with `scan_en` low only.
