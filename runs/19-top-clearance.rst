@@ -175,6 +175,22 @@ others gave these lines.
 
 The clock-tree stage margin, which run 17 met, failed on the path above.
 
+Probe: ABC script
+-----------------
+
+The chain of ``nor2_1`` and ``inv_1`` cells on the intake path is made by
+ABC. The prefix adders reach it whole, and the mapper, which relaxes every
+cone to the unit's slowest path, picks a ripple from ``dch``'s choices
+where the unloaded delay leaves room. A script that rebalances the first
+mapping and maps it again without choices (``strash; &get -n; &b -d;
+&put; map -B 0.9`` after the first ``map``) cut that path from 24 to 15
+cells in synthesis, with 1.6% fewer cells and 0.8% more area. Built to
+global route beside run 19 with 3 threads (same flow otherwise), it read
++0.175 ns at placement, -1.710 ns after the tree's hold repair and -0.391
+ns at global route after repair, against run 19's +0.114, -1.600 and
+-0.027 ns, on the same path, which now carried weaker cells and more
+placement buffers. The script was not adopted.
+
 What follows
 ------------
 
