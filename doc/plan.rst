@@ -648,7 +648,10 @@ sized by that rule at RTL freeze: the macro area
 cell area divided by 0.46, at 1.6:1, wider east-west. It is now fixed at
 2,514.82 x 1,572.16 um, an input of the floorplan, which reports the
 utilisation against it both by the sizing rule and over the rows that are
-left once the clearances below the macro rows are taken out. A macro row is
+left once the 6 um clearances below and above the macro rows are taken
+out. The floorplan check holds the second figure to the starting 46%
+within 1 point, and it reads 47.4% since the clearance above the rows was
+widened from 1 um (run 19), which is open. A macro row is
 four macros, two end channels of 15.18 um and three inner channels of
 44.62 um, 2,083.34 um in all.
 
