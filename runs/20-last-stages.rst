@@ -52,7 +52,10 @@ Sign-off
 the main checkout). It ended SIGNOFF FAIL with 22 checks passed
 (runs/20-signoff.txt). ``routing`` and ``lvs`` failed only on the pending
 rows of run 17, which match nothing now. The pending rows were then brought
-to run 20's figures.
+to run 20's figures, and ``signoff run --only
+antenna,slack,clocks,electrical,routing,lvs,drc`` on run 20's build with
+them left ``routing`` and ``lvs`` passing and the other five open, every
+failing item under its row.
 
 .. list-table:: Sign-off against runs 19 and 17
    :header-rows: 1
