@@ -80,6 +80,195 @@ proc reread_extraction {nets_before tag} {
     puts "eco: $kept unchanged nets given their extracted wires again ($tag)"
 }
 
+# The resizer buffers a net along its Steiner tree. The nets still over
+# their slew or capacitance limit after the repairs are those that the
+# global route detoured: run 26's 31 such nets were routed at 1.5 to 12
+# times their bounding box (4.3 times for the worst, an SRAM read address),
+# in the congested east end of the lane band and along the track-store
+# row's top edge. They are repaired once more with the signal wire priced
+# at $detour_scale times its resistance and capacitance, and long-wire
+# buffering off so that no other net is touched.
+set detour_scale 4
+proc set_signal_wire_scale {scale} {
+    global kit_dir
+    set file [open $kit_dir/layer_rc.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    foreach line $lines {
+        if {![string match "set_wire_rc -signal *" $line]} continue
+        set options [lrange $line 1 end]
+        foreach key {-h_resistance -h_capacitance -v_resistance -v_capacitance} {
+            set index [expr {[lsearch -exact $options $key] + 1}]
+            lset options $index [expr {[lindex $options $index] * $scale}]
+        }
+        set_wire_rc {*}$options
+    }
+}
+
+proc electrical_violators {} {
+    tee -variable report {report_check_types -max_slew -max_capacitance -violators}
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            dict set pins $pin 1
+        }
+    }
+    return [dict keys $pins]
+}
+
+# A new buffer on a net: its input on the net, the given loads moved to its
+# output.
+proc buffer_loads {net loads master prefix x y} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    $output setSigType [$net getSigType]
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $net }
+        if {[$iterm isOutputSignal]} { $iterm connect $output }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# the point 2 um outside a macro's edge, beside one of its pins
+proc beside_macro_pin {iterm} {
+    set macro [[$iterm getInst] getBBox]
+    set shape [$iterm getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    if {$y > ([$macro yMin] + [$macro yMax]) / 2} {
+        set y [expr {[$macro yMax] + 2000}]
+    } else {
+        set y [expr {[$macro yMin] - 2000}]
+    }
+    return [list $x $y]
+}
+
+# A macro output still over its capacitance limit gets a buffer at its pin,
+# since the macro cannot be resized and a detoured net to its capture
+# register is wire alone.
+proc buffer_macro_outputs {buffer_cell} {
+    global sram_master
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set count 0
+    foreach pin [electrical_violators] {
+        set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin eq "" || [get_property $sta_pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $sta_pin]
+        if {[[[$iterm getInst] getMaster] getName] ne $sram_master} continue
+        set net [$iterm getNet]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {$load ne $iterm} { lappend loads $load }
+        }
+        buffer_loads $net $loads $master macro_output_buffer {*}[beside_macro_pin $iterm]
+        incr count
+    }
+    puts "eco: $count macro outputs buffered at their pins"
+}
+
+# Leaf clock nets are routed on the signal layers, and run 26 left 42
+# clock pins over 150 ps at tt on leaves of 12 to 20 sinks whose routes ran
+# 500 to 620 um, mostly on met1 and met2. A leaf whose sinks are over
+# $clock_slew_limit ns at the slow corner (about 140 ps at tt) is split in
+# two along its longer side, and the far half gets a second leaf buffer of
+# the same size on the same branch. A leaf of fewer than four sinks gets
+# its buffer's largest size instead, and an SRAM clock pin on it a
+# clkbuf_16 of its own beside the pin.
+set clock_slew_limit 0.22
+proc split_clock_leaves {limit} {
+    global sram_master
+    set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set sinks [concat [all_registers -clock_pins] \
+        [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] -filter "name =~ clk*"]]
+    set nets {}
+    foreach pin $sinks {
+        if {[get_property $pin slew_max] > $limit} {
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    set count 0
+    foreach name [dict keys $nets] {
+        set net [sta::sta_to_db_net [get_nets $name]]
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq ""} continue
+        set buffer [$driver getInst]
+        set master [$buffer getMaster]
+
+        if {[llength $loads] < 4} {
+            set largest [[ord::get_db] findMaster [regsub {_[0-9]+$} [$master getName] _16]]
+            if {$largest ne "NULL" && $largest ne $master} {
+                $buffer swapMaster $largest
+                puts "eco: clock net $name, [llength $loads] sinks, driver made [$largest getName]"
+            }
+            # a macro's clock pin also gets a clock buffer of its own beside it
+            foreach iterm $loads {
+                if {[[[$iterm getInst] getMaster] getName] ne $sram_master} continue
+                set new_buffer [buffer_loads $net [list $iterm] $clock_buffer clock_split_buffer {*}[beside_macro_pin $iterm]]
+                puts "eco: clock net $name, [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to [$new_buffer getName]"
+            }
+            continue
+        }
+
+        # only a buffer's leaf can be split, not a clock gate's
+        if {![regexp {^sky130_fd_sc_hd__(clk)?buf_} [$master getName]]} {
+            puts "eco: clock net $name left as it is, driven by [$master getName]"
+            continue
+        }
+        set input ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        set points {}
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $points]
+        set half [expr {[llength $sorted] / 2}]
+        set near [lrange $sorted 0 [expr {$half - 1}]]
+        set far [lrange $sorted $half end]
+
+        # the half further from the present buffer moves
+        set here [lindex [$buffer getLocation] [expr {$axis - 1}]]
+        set near_middle [lindex $near [expr {[llength $near] / 2}] $axis]
+        set far_middle [lindex $far [expr {[llength $far] / 2}] $axis]
+        if {abs($here - $far_middle) < abs($here - $near_middle)} {
+            lassign [list $far $near] near far
+        }
+        set x 0
+        set y 0
+        foreach point $far {
+            incr x [lindex $point 1]
+            incr y [lindex $point 2]
+        }
+        set x [expr {$x / [llength $far]}]
+        set y [expr {$y / [llength $far]}]
+
+        set new_buffer [buffer_loads $input [lmap point $far {lindex $point 0}] $master clock_split_buffer $x $y]
+        puts "eco: clock net $name split, [llength $far] of [llength $loads] sinks to [$new_buffer getName]"
+        incr count
+    }
+    return $count
+}
+
 # ECO_REPAIR=0 takes the routed block through unchanged.
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 set eco_setup_passes 10
@@ -113,6 +302,25 @@ if {$repair} {
     repair_design -verbose
     repair_timing -setup -repair_tns 100 -max_passes $eco_setup_passes -verbose
     reread_extraction $nets_before ${stage}_setup
+
+    set detoured [llength [electrical_violators]]
+    puts "eco: $detoured pins over their slew or capacitance limit after the repairs"
+    if {$detoured} {
+        set_signal_wire_scale $detour_scale
+        estimate_parasitics -placement
+        reread_extraction $nets_before ${stage}_scaled
+        repair_design -max_wire_length 100000 -verbose
+        set_signal_wire_scale 1
+        estimate_parasitics -placement
+        reread_extraction $nets_before ${stage}_detour
+        buffer_macro_outputs sky130_fd_sc_hd__buf_4
+        puts "eco: [llength [electrical_violators]] pins over their limits after the detour repair"
+    }
+    split_clock_leaves $clock_slew_limit
+    global_connect
+    estimate_parasitics -placement
+    reread_extraction $nets_before ${stage}_clock
+
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin -verbose
     set_dont_use $hold_delay_cells
