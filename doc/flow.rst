@@ -61,9 +61,12 @@ Stages
      - 5_3_eco.odb, 5_4_eco.odb and SPEF
      - slew, capacitance, setup and hold repair on the extracted wires,
        with the extraction given back after each repair to every net whose
-       pins it left alone (flow/lib/spef_subset.py), routing of the changed
-       nets, antenna rounds; the second pass repairs the nets that the
-       first one changed, on their own extraction
+       pins it left alone (flow/lib/spef_subset.py); the nets still over
+       their limits repaired again with the wire priced at four times its
+       RC, a buffer at each SRAM output still over its load, and clock
+       leaves with a sink over 0.22 ns at ss split in two; routing of the
+       changed nets, antenna rounds; the second pass repairs the nets that
+       the first one changed, on their own extraction
    * - ``stubs``
      - stubs.tcl
      - 5_5_stubs.odb

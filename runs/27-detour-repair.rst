@@ -135,5 +135,106 @@ figures are optimistic for them.
 Run 27
 ------
 
-``make release THREADS=7`` from run 26's build, which the stage hashes
-take up at the ECO stage. Not finished when this record was written.
+``make release THREADS=7`` from run 26's build, which the stage hashes take
+up at the ECO stage. Stages up to detailed routing are run 26's.
+
+In the first ECO pass the repair at four times the wire price found 102
+slew and 4 capacitance misses and inserted 184 buffers in 103 nets, two
+SRAM outputs got a buffer, and seven clock leaves were split (one SRAM
+``clk1`` net got a ``buf_16`` and a ``clkbuf_16``). The router took up 878
+nets and went to no violation. On the pass's own extraction 244 report
+lines were still over (run 26: 278), many of them on nets that the pass
+had changed and that the router detoured again. The second pass found 82
+pins over after its repairs and 1 after the repair at four times the wire
+price (41 buffers in 23 nets), split three more leaves, and routed 94 nets
+again to no violation.
+
+.. list-table:: Slow corner, each stage's own setup uncertainty (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Run 27
+     - Run 26
+   * - first ECO pass, extracted
+     - +0.265
+     - +0.285
+   * - second ECO pass, extracted
+     - +0.236
+     - +0.301
+
+Sign-off (``make release``, 7 threads) ended SIGNOFF FAIL only on the two
+pending rows that the run had made stale (clock-pin slew and capacitance).
+Both were removed, and ``signoff run --only electrical,clocks -j 4`` on the
+same build then read:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 333 s
+   PASS  clocks       16 of 16 items passed, 518 s
+
+.. list-table:: Sign-off, runs 26 and 27
+   :header-rows: 1
+
+   * - Item
+     - Run 27
+     - Run 26
+   * - setup WNS, ss
+     - +0.236 ns
+     - +0.301 ns
+   * - hold WNS
+     - +0.045 ns at ff (into ``u_record.first_pz[5]``), +0.284 ns at ss
+     - +0.099 ns at ff, +0.285 ns at ss
+   * - slew misses, ss / tt / ff
+     - 5 / 0 / 0 on two nets, worst 0.864 ns (``wire44308/A``)
+     - 104 / 3 / 1, worst 1.907 ns
+   * - capacitance misses
+     - 0
+     - 4, worst 92.83 fF
+   * - clock pins over 150 ps at tt
+     - 0, worst 142.63 ps
+     - 39, worst 185.11 ps
+   * - port skew, clk at ss
+     - 0.297 ns
+     - 0.307 ns
+   * - antenna, DRC, routing, LVS
+     - pass
+     - pass
+   * - cell area
+     - 1.268 mm2
+     - 1.261 mm2
+   * - power at tt
+     - 176.1 mW
+     - 175.7 mW
+
+The two slew nets were over in the second pass's own report: it left
+``wire44308/A`` at 0.87 ns, since the repair at four times the wire price
+did not change it, and brought ``place26120/A`` from 1.01 to 0.753 ns.
+The hold WNS of +0.045 ns at ff passes sign-off but is 5 ps under the
+plan's hold target of 0.05 ns; its cause was not traced.
+
+The project's scripts: model check, scan shift, reset-x and SRAM select
+pass, and every stage margin passes (route and ECO +0.24 ns). The
+correlation script fails on a new miss: 160 of 6,224 long nets have no
+global-route estimate to compare (run 26: 58), against at most 1%. The
+ECO's new repair adds buffers after global route, and their nets have
+none; the nets were not traced one by one. Its capacitance figure is 67.4%
+of 6,064 nets (open), and global-route WNS is 0.210 ns from sign-off. The
+final check reads 58.0% of the placeable core, and the plan's clock
+budgets stay open (clk 2.686 ns spread and 7.984 ns insertion at ss).
+
+Detour map
+----------
+
+Routed over bounding-box length of run 26's final nets over 100 um, by
+their box centre in 200 um squares, read from the final DEF by a probe
+script that is not kept in the repository, shows where the detours are. The
+worst squares are the east end of the lane band just above the track-store
+row (x 2,000 to 2,600 um, y 600 to 800 um): 1.43 to 1.45, with 37 nets over
+twice their box, against 1.13 over the whole block and 103 such nets in
+all. Relieving that area at placement is for a full rebuild and was not
+tried here.
+
+Not done: ``signoff run --release`` and a whole sign-off run with the
+final pending rows; the ECO stage's comment still gives run 26's slew nets
+as 31 at 1.5 to 12 times their box, where this record counts 28 at 1.1 to
+12.

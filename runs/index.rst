@@ -301,3 +301,13 @@ for release 1.0.
      - 132,589 (synthesis)
      - 1.26
      - 24-clean-rebuild.rst
+   * - 27
+     - sign-off (SIGNOFF FAIL on two pending rows that it made stale)
+     - +0.236 (sign-off)
+     - 0
+     - met
+     - 0
+     - 0 (sign-off)
+     - 132,589 (synthesis)
+     - 1.27
+     - 27-detour-repair.rst
