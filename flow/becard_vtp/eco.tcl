@@ -82,7 +82,7 @@ proc reread_extraction {nets_before tag} {
 
 # The resizer buffers a net along its Steiner tree. The nets still over
 # their slew or capacitance limit after the repairs are those that the
-# global route detoured: run 26's 31 such nets were routed at 1.5 to 12
+# global route detoured: run 26's 28 such nets were routed at 1.1 to 12
 # times their bounding box (4.3 times for the worst, an SRAM read address),
 # in the congested east end of the lane band and along the track-store
 # row's top edge. They are repaired once more with the signal wire priced
@@ -173,6 +173,89 @@ proc buffer_macro_outputs {buffer_cell} {
         incr count
     }
     puts "eco: $count macro outputs buffered at their pins"
+}
+
+# The block-level slew limit of the constraints
+proc constraint_slew_limit {} {
+    global flow_sdc
+    set file [open $flow_sdc]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]$} $text -> limit]} {
+        error "$flow_sdc sets no block-level max transition"
+    }
+    return $limit
+}
+
+# Nets left over their limits by the detour repair, or within
+# $residual_margin of the slew limit (2%, since sign-off's extraction can read
+# a net a few ps slower than this stage's). Run 27 left two: net44308, a buf_16
+# driving a buf_16 232 um away, which the first pass's incremental route
+# laid 1,845 um long (eight times the distance, beyond four times the wire
+# price), and a net with antenna diodes that this stage read under 0.75 ns
+# and sign-off at 0.753 ns. Neither is mended by the resizer, which buffers
+# along the Steiner tree. A buffer or inverter driver gets its family's
+# drive-16 size; any other driver gets a buf_16 beside it that takes its
+# loads; a buf_16 or inv_16 driver gets a second buf_16 half way to its
+# loads' centre. A macro output is buffered at its pin as above, and clock
+# nets are left to the leaf split below.
+set residual_margin 0.02
+proc repair_residual_nets {margin} {
+    global sram_master
+    set limit [constraint_slew_limit]
+    set_max_transition [expr {$limit * (1.0 - $margin)}] [current_design]
+    set pins [electrical_violators]
+    set_max_transition $limit [current_design]
+
+    set db [ord::get_db]
+    set buffer_16 [$db findMaster sky130_fd_sc_hd__buf_16]
+    set nets {}
+    foreach pin $pins {
+        set sta_pin [get_pins -quiet $pin]
+        if {$sta_pin eq ""} continue
+        set net [[sta::sta_to_db_pin $sta_pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        dict set nets [$net getName] $net
+    }
+    set count 0
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![llength $loads]} {
+            puts "eco: residual net $name left as it is, driven by a port"
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $sram_master} {
+            set new_buffer [buffer_loads $net $loads $buffer_16 residual_buffer {*}[beside_macro_pin $driver]]
+            puts "eco: residual net $name, macro output buffered by [$new_buffer getName]"
+        } elseif {[regexp {^sky130_fd_sc_hd__(buf|inv)_([0-9]+)$} $master -> family size] && $size != 16} {
+            $inst swapMaster [$db findMaster sky130_fd_sc_hd__${family}_16]
+            puts "eco: residual net $name, driver [$inst getName] made ${family}_16 from $master"
+        } elseif {[regexp {^sky130_fd_sc_hd__(buf|inv)_16$} $master]} {
+            lassign [$inst getLocation] x y
+            set lx 0
+            set ly 0
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                incr lx $load_x
+                incr ly $load_y
+            }
+            set x [expr {($x + $lx / [llength $loads]) / 2}]
+            set y [expr {($y + $ly / [llength $loads]) / 2}]
+            set new_buffer [buffer_loads $net $loads $buffer_16 residual_buffer $x $y]
+            puts "eco: residual net $name, [llength $loads] loads to [$new_buffer getName] half way"
+        } else {
+            set new_buffer [buffer_loads $net $loads $buffer_16 residual_buffer {*}[$inst getLocation]]
+            puts "eco: residual net $name, [llength $loads] loads to [$new_buffer getName] beside $master [$inst getName]"
+        }
+        incr count
+    }
+    puts "eco: $count residual nets mended, of [llength $pins] pins within [expr {100 * $margin}]% of the slew limit or over a limit"
 }
 
 # Leaf clock nets are routed on the signal layers, and run 26 left 42
@@ -316,6 +399,10 @@ if {$repair} {
         buffer_macro_outputs sky130_fd_sc_hd__buf_4
         puts "eco: [llength [electrical_violators]] pins over their limits after the detour repair"
     }
+    repair_residual_nets $residual_margin
+    estimate_parasitics -placement
+    reread_extraction $nets_before ${stage}_residual
+    puts "eco: [llength [electrical_violators]] pins over their limits after the residual repair"
     split_clock_leaves $clock_slew_limit
     global_connect
     estimate_parasitics -placement
