@@ -38,7 +38,11 @@ set grt_dir $::env(OUT_DIR)/reports
 set cap_report $grt_dir/5_1_grt_wire_cap.txt
 set length_report $grt_dir/5_1_grt_wire_length.csv
 set slack_report $grt_dir/5_1_grt_slack.txt
-foreach path [list $::env(ROUTED_DB) $::env(SPEF_SLOW) $::env(SIGNOFF_REPORT) $cap_report $length_report $slack_report] {
+# Each ECO pass writes the global route's estimate of the nets that it
+# routes anew; a net takes its estimate from the last global route that
+# laid it.
+set eco_cap_reports [list $grt_dir/5_3_eco_grt_wire_cap.txt $grt_dir/5_4_eco_grt_wire_cap.txt]
+foreach path [list $::env(ROUTED_DB) $::env(SPEF_SLOW) $::env(SIGNOFF_REPORT) $cap_report $length_report $slack_report {*}$eco_cap_reports] {
     if {![file exists $path]} { fatal "no $path" }
 }
 if {[catch {source flow/lib/setup.tcl} message]} { fatal "flow set-up: $message" }
@@ -71,6 +75,18 @@ foreach line [split [string trim [file_text $cap_report]] \n] {
     dict set estimated $name $value
 }
 if {![dict size $estimated]} { fatal "$cap_report is empty" }
+set eco_estimated {}
+foreach path $eco_cap_reports {
+    foreach line [split [string trim [file_text $path]] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) ([0-9.eE+-]+)$} $line -> name value] || ![string is double -strict $value]} {
+            fatal "$path: unparsed line '$line'"
+        }
+        dict set estimated $name $value
+        dict set eco_estimated $name 1
+    }
+}
+puts [format "%d nets take their estimate from an ECO pass's global route" [dict size $eco_estimated]]
 
 set grt_length {}
 foreach line [lrange [split [string trim [file_text $length_report]] \n] 1 end] {

@@ -352,6 +352,22 @@ proc split_clock_leaves {limit} {
     return $count
 }
 
+# Wire capacitance at the slow corner of the named nets (OpenDB names), as
+# the global-route stage writes it for every net
+proc write_global_route_capacitance {path names} {
+    set file [open $path w]
+    set slow [sta::find_scene slow]
+    set count 0
+    foreach net [get_nets *] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || ![dict exists $names [$db_net getName]]} continue
+        puts $file [format "%s %.6f" [get_full_name $net] [expr {[$net wire_capacitance $slow max] * 1e12}]]
+        incr count
+    }
+    close $file
+    puts "eco: global-route capacitance of $count nets routed anew written to $path"
+}
+
 # ECO_REPAIR=0 takes the routed block through unchanged.
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 set eco_setup_passes 10
@@ -445,6 +461,7 @@ if {$repair} {
         }
     }
     set rerouted 0
+    set routed_anew {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
@@ -454,6 +471,7 @@ if {$repair} {
                 if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
             }
         }
+        if {$changed} { dict set routed_anew $name 1 }
         if {$changed && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr rerouted
@@ -461,6 +479,13 @@ if {$repair} {
     }
     puts "eco: [dict size $moved] cells added, moved or resized, $rerouted nets to route again"
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stage}_congestion.rpt
+
+    # The global route's estimate of every net that this pass routes anew,
+    # for the correlation with the extraction (scripts/correlation.tcl),
+    # since the nets that the ECO makes or changes have none from the
+    # global-route stage: run 27 left 160 of 6,224 long nets without one.
+    estimate_parasitics -global_routing
+    write_global_route_capacitance $report_dir/${stage}_grt_wire_cap.txt $routed_anew
 
     detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 20 -verbose 1
     # Each round's routing can leave a new violation where it reroutes a
@@ -473,6 +498,7 @@ if {$repair} {
     check_antennas -report_file $report_dir/${stage}_antennas.rpt
 } else {
     puts "eco: repair is off, no change"
+    write_global_route_capacitance $report_dir/${stage}_grt_wire_cap.txt {}
 }
 
 global_connect
