@@ -64,9 +64,15 @@ Stages
        pins it left alone (flow/lib/spef_subset.py); the nets still over
        their limits repaired again with the wire priced at four times its
        RC, a buffer at each SRAM output still over its load, and clock
-       leaves with a sink over 0.22 ns at ss split in two; routing of the
-       changed nets, antenna rounds; the second pass repairs the nets that
-       the first one changed, on their own extraction
+       leaves with a sink over 0.22 ns at ss split in two; a net still
+       over a limit, or within ``residual_margin`` of the slew limit, mended
+       at its driver (drive-16 size, or a ``buf_16`` beside the driver or
+       half way to the loads); routing of the changed nets, with the
+       global route's wire capacitance of each written for the
+       correlation (``5_3_eco_grt_wire_cap.txt``,
+       ``5_4_eco_grt_wire_cap.txt``), antenna rounds; the second pass
+       repairs the nets that the first one changed, on their own
+       extraction
    * - ``stubs``
      - stubs.tcl
      - 5_5_stubs.odb

@@ -189,16 +189,18 @@ proc constraint_slew_limit {} {
 
 # Nets left over their limits by the detour repair, or within
 # $residual_margin of the slew limit (2%, since sign-off's extraction can read
-# a net a few ps slower than this stage's). Run 27 left two: net44308, a buf_16
-# driving a buf_16 232 um away, which the first pass's incremental route
-# laid 1,845 um long (eight times the distance, beyond four times the wire
-# price), and a net with antenna diodes that this stage read under 0.75 ns
-# and sign-off at 0.753 ns. Neither is mended by the resizer, which buffers
-# along the Steiner tree. A buffer or inverter driver gets its family's
-# drive-16 size; any other driver gets a buf_16 beside it that takes its
-# loads; a buf_16 or inv_16 driver gets a second buf_16 half way to its
-# loads' centre. A macro output is buffered at its pin as above, and clock
-# nets are left to the leaf split below.
+# a net a few ps slower than this stage's). Run 27 left two: net44308, a
+# buf_16 driving a buf_16 232 um away, which the first pass's incremental
+# route laid 1,845 um long (eight times the distance, beyond four times the
+# wire price), and a net with antenna diodes that this stage read under
+# 0.75 ns and sign-off at 0.753 ns. Neither is mended by the resizer, which
+# buffers along the Steiner tree. Each such net gets a new buffer that takes
+# all its loads: half way to the loads' centre if its driver is of drive 8
+# or more (a buf_16), else beside the driver, sized to it (buf_4 for drive 0
+# or 1, buf_8 for drive 2, buf_16 above), so that a weak gate is not loaded
+# with a buf_16's 13.3 fF. A macro output gets a buf_16 at its pin, and
+# clock nets are left to the leaf split below. No driver is resized, since
+# a larger input would load the net before it.
 set residual_margin 0.02
 proc repair_residual_nets {margin} {
     global sram_master
@@ -208,11 +210,13 @@ proc repair_residual_nets {margin} {
     set_max_transition $limit [current_design]
 
     set db [ord::get_db]
-    set buffer_16 [$db findMaster sky130_fd_sc_hd__buf_16]
     set nets {}
     foreach pin $pins {
         set sta_pin [get_pins -quiet $pin]
-        if {$sta_pin eq ""} continue
+        if {$sta_pin eq ""} {
+            puts "eco: residual pin $pin not found"
+            continue
+        }
         set net [[sta::sta_to_db_pin $sta_pin] getNet]
         if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
         dict set nets [$net getName] $net
@@ -231,13 +235,18 @@ proc repair_residual_nets {margin} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {$master eq $sram_master} {
-            set new_buffer [buffer_loads $net $loads $buffer_16 residual_buffer {*}[beside_macro_pin $driver]]
+            set new_buffer [buffer_loads $net $loads [$db findMaster sky130_fd_sc_hd__buf_16] residual_buffer {*}[beside_macro_pin $driver]]
             puts "eco: residual net $name, macro output buffered by [$new_buffer getName]"
-        } elseif {[regexp {^sky130_fd_sc_hd__(buf|inv)_([0-9]+)$} $master -> family size] && $size != 16} {
-            $inst swapMaster [$db findMaster sky130_fd_sc_hd__${family}_16]
-            puts "eco: residual net $name, driver [$inst getName] made ${family}_16 from $master"
-        } elseif {[regexp {^sky130_fd_sc_hd__(buf|inv)_16$} $master]} {
-            lassign [$inst getLocation] x y
+            incr count
+            continue
+        }
+        if {![regexp {_([0-9]+)$} $master -> drive]} {
+            puts "eco: residual net $name left as it is, driven by $master"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$drive >= 8} {
+            set size 16
             set lx 0
             set ly 0
             foreach iterm $loads {
@@ -247,12 +256,13 @@ proc repair_residual_nets {margin} {
             }
             set x [expr {($x + $lx / [llength $loads]) / 2}]
             set y [expr {($y + $ly / [llength $loads]) / 2}]
-            set new_buffer [buffer_loads $net $loads $buffer_16 residual_buffer $x $y]
-            puts "eco: residual net $name, [llength $loads] loads to [$new_buffer getName] half way"
+            set where "half way from $master [$inst getName]"
         } else {
-            set new_buffer [buffer_loads $net $loads $buffer_16 residual_buffer {*}[$inst getLocation]]
-            puts "eco: residual net $name, [llength $loads] loads to [$new_buffer getName] beside $master [$inst getName]"
+            set size [expr {$drive <= 1 ? 4 : ($drive == 2 ? 8 : 16)}]
+            set where "beside $master [$inst getName]"
         }
+        set new_buffer [buffer_loads $net $loads [$db findMaster sky130_fd_sc_hd__buf_$size] residual_buffer $x $y]
+        puts "eco: residual net $name, [llength $loads] loads to buf_$size [$new_buffer getName] $where"
         incr count
     }
     puts "eco: $count residual nets mended, of [llength $pins] pins within [expr {100 * $margin}]% of the slew limit or over a limit"
