@@ -311,3 +311,23 @@ for release 1.0.
      - 132,589 (synthesis)
      - 1.27
      - 27-detour-repair.rst
+   * - 28
+     - sign-off (SIGNOFF OPEN: electrical only)
+     - +0.214 (sign-off)
+     - 0
+     - met
+     - 0
+     - 0 (sign-off)
+     - 132,589 (synthesis)
+     - 1.27
+     - 28-residual-repair.rst
+   * - 28c
+     - stubs (stopped; ECO with a 5% margin)
+     - +0.269 (second ECO pass)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 132,589 (synthesis)
+     - not read
+     - 28-residual-repair.rst
