@@ -144,11 +144,15 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.hash
 		|| { tail -30 $(LOGS)/5_2_route.log; exit 1; }
 	@grep "^worst slack\|^tns" $(BUILD)/reports/5_2_route.rpt
 
-# last timing repair on the extracted wires of the routed block, twice
+# last timing repair on the extracted wires of the routed block, in three
+# passes, each on the extraction of the one before: a pass judges the nets
+# that it changes only on estimates, and the router may lay them longer (run
+# 28's second pass left 7 slew pins on two such nets, which a third pass
+# mended on its extraction)
 
 ECO_INPUTS := flow/$(BLOCK)/eco.tcl flow/lib/extract.tcl flow/lib/spef_subset.py flow/$(BLOCK)/port_skew.tcl $(OPENROAD_INPUTS)
 
-eco: $(BUILD)/5_4_eco.odb
+eco: $(BUILD)/5_4b_eco.odb
 
 $(BUILD)/eco.hash: $(BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_2_route.odb $(ECO_INPUTS)
@@ -169,13 +173,19 @@ $(BUILD)/eco2.hash: $(BUILD)/5_3_eco.odb FORCE
 $(BUILD)/5_4_eco.odb: $(BUILD)/eco2.hash
 	$(call eco_pass,5_3_eco,5_4_eco)
 
+$(BUILD)/eco3.hash: $(BUILD)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_4_eco.odb $(ECO_INPUTS)
+
+$(BUILD)/5_4b_eco.odb: $(BUILD)/eco3.hash
+	$(call eco_pass,5_4_eco,5_4b_eco)
+
 # supply strap ends over the macros cut back, and the pins' nets routed again
 
-STUBS_INPUTS := $(BUILD)/5_4_eco.odb flow/$(BLOCK)/stubs.tcl $(OPENROAD_INPUTS)
+STUBS_INPUTS := $(BUILD)/5_4b_eco.odb flow/$(BLOCK)/stubs.tcl $(OPENROAD_INPUTS)
 
 stubs: $(BUILD)/5_5_stubs.odb
 
-$(BUILD)/stubs.hash: $(BUILD)/5_4_eco.odb FORCE
+$(BUILD)/stubs.hash: $(BUILD)/5_4b_eco.odb FORCE
 	@$(STAMP) $@ $(STUBS_INPUTS)
 
 $(BUILD)/5_5_stubs.odb: $(BUILD)/stubs.hash

@@ -209,8 +209,9 @@ Each stage times its database at ss_100C_1v60 with the SDC's 0.375 ns of
 setup uncertainty plus its own margin, and must end at a WNS of zero or
 better. scripts/stage_margins.tcl reads the stage reports and the sign-off
 report, and checks that the uncertainty on every reported path is the
-stage's own. Its last stage report is that of the second ECO pass
-(reports/5_4_eco.rpt). The ``stubs`` and ``sync`` stages come after that
+stage's own. Its last stage report is that of the third ECO pass
+(reports/5_4b_eco.rpt; the second pass's, reports/5_4_eco.rpt, up to run
+28). The ``stubs`` and ``sync`` stages come after that
 database and write no timing report, so their changes show only in the
 sign-off row. On run 20's reports it gives:
 

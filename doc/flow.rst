@@ -57,8 +57,8 @@ Stages
      - 5_2_route.odb and SPEF
      - detailed route, antenna repair, extraction and timing
    * - ``eco``
-     - eco.tcl, run twice
-     - 5_3_eco.odb, 5_4_eco.odb and SPEF
+     - eco.tcl, run three times
+     - 5_3_eco.odb, 5_4_eco.odb, 5_4b_eco.odb and SPEF
      - slew, capacitance, setup and hold repair on the extracted wires,
        with the extraction given back after each repair to every net whose
        pins it left alone (flow/lib/spef_subset.py); the nets still over
@@ -70,9 +70,9 @@ Stages
        half way to the loads); routing of the changed nets, with the
        global route's wire capacitance of each written for the
        correlation (``5_3_eco_grt_wire_cap.txt``,
-       ``5_4_eco_grt_wire_cap.txt``), antenna rounds; the second pass
-       repairs the nets that the first one changed, on their own
-       extraction
+       ``5_4_eco_grt_wire_cap.txt``, ``5_4b_eco_grt_wire_cap.txt``),
+       antenna rounds; each later pass repairs the nets that the one
+       before changed, on their own extraction
    * - ``stubs``
      - stubs.tcl
      - 5_5_stubs.odb

@@ -41,7 +41,7 @@ set slack_report $grt_dir/5_1_grt_slack.txt
 # Each ECO pass writes the global route's estimate of the nets that it
 # routes anew; a net takes its estimate from the last global route that
 # laid it.
-set eco_cap_reports [list $grt_dir/5_3_eco_grt_wire_cap.txt $grt_dir/5_4_eco_grt_wire_cap.txt]
+set eco_cap_reports [lmap pass {5_3_eco 5_4_eco 5_4b_eco} { string cat $grt_dir/ $pass _grt_wire_cap.txt }]
 foreach path [list $::env(ROUTED_DB) $::env(SPEF_SLOW) $::env(SIGNOFF_REPORT) $cap_report $length_report $slack_report {*}$eco_cap_reports] {
     if {![file exists $path]} { fatal "no $path" }
 }

@@ -55,9 +55,9 @@ set stages {
     3_place   place "placement"
     4_cts     cts   "clock tree"
     5_1_grt   route "global route"
-    5_4_eco   route "detailed route and ECO"
+    5_4b_eco  route "detailed route and ECO"
 }
-set names {3_place place 4_cts cts 5_1_grt grt 5_4_eco route}
+set names {3_place place 4_cts cts 5_1_grt grt 5_4b_eco route}
 
 set rows {}
 foreach {report stage label} $stages {

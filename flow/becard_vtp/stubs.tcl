@@ -1,7 +1,7 @@
 source flow/lib/setup.tcl
 
 read_timing_views
-read_db $out_dir/5_4_eco.odb
+read_db $out_dir/5_4b_eco.odb
 set_kit_rules
 set_layers
 set ::clock_tree_built 1
