@@ -103,6 +103,20 @@ further 236 nets have no detailed route in the database, 213 of them SRAM
 data outputs. OpenROAD reports them (GRT-0239), and they are not counted as
 long nets.
 
+Since commit 0c23a5b each ECO pass writes the global route's wire
+capacitance of every net that it routes anew (reports/5_3_eco, 5_4_eco and
+5_4b_eco ``_grt_wire_cap.txt``), and the script takes a net's estimate from
+the last global route that laid it. The incremental global route does not
+lay again every net that it is given: of 7 nets whose drivers a probe on
+run 26's routed database moved by 4.6 um, the 3 whose guides changed read
+2.7 to 18.4 fF and the 4 whose guides stayed read zero. Run 28 left 91
+long nets unmatched, each with a zero in a pass's file. A zero in a pass's
+file now leaves the net's earlier estimate; a net with no other estimate
+is still unmatched. On run 28's files and database the script then reads
+0 of 6,229 long nets unmatched and 67.3% of them within 10%; with 70 long
+nets taken out of the global-route report and given a zero in an ECO file
+it reads 70 unmatched and fails.
+
 Estimates
 ---------
 

@@ -40,7 +40,13 @@ set length_report $grt_dir/5_1_grt_wire_length.csv
 set slack_report $grt_dir/5_1_grt_slack.txt
 # Each ECO pass writes the global route's estimate of the nets that it
 # routes anew; a net takes its estimate from the last global route that
-# laid it.
+# laid it. The incremental global route does not lay again every net that
+# it is given: a probe on run 26's routed database moved the drivers of 7
+# nets by 4.6 um and removed their wires (3 of them with a load also
+# disconnected and connected again); the 3 whose guides changed read 2.7 to
+# 18.4 fF, and the 4 whose guides stayed as they were read zero. A zero in
+# a pass's file therefore leaves the net's earlier estimate, and a net with
+# no other estimate stays unmatched.
 set eco_cap_reports [lmap pass {5_3_eco 5_4_eco 5_4b_eco} { string cat $grt_dir/ $pass _grt_wire_cap.txt }]
 foreach path [list $::env(ROUTED_DB) $::env(SPEF_SLOW) $::env(SIGNOFF_REPORT) $cap_report $length_report $slack_report {*}$eco_cap_reports] {
     if {![file exists $path]} { fatal "no $path" }
@@ -76,17 +82,23 @@ foreach line [split [string trim [file_text $cap_report]] \n] {
 }
 if {![dict size $estimated]} { fatal "$cap_report is empty" }
 set eco_estimated {}
+set not_laid {}
 foreach path $eco_cap_reports {
     foreach line [split [string trim [file_text $path]] \n] {
         if {$line eq ""} continue
         if {![regexp {^(\S+) ([0-9.eE+-]+)$} $line -> name value] || ![string is double -strict $value]} {
             fatal "$path: unparsed line '$line'"
         }
-        dict set estimated $name $value
-        dict set eco_estimated $name 1
+        if {$value > 0.0 || ![dict exists $estimated $name]} {
+            dict set estimated $name $value
+            dict set eco_estimated $name 1
+        } else {
+            dict set not_laid $name 1
+        }
     }
 }
-puts [format "%d nets take their estimate from an ECO pass's global route" [dict size $eco_estimated]]
+puts [format "%d nets take their estimate from an ECO pass's global route, %d keep an earlier one that the pass did not lay again" \
+    [dict size $eco_estimated] [dict size $not_laid]]
 
 set grt_length {}
 foreach line [lrange [split [string trim [file_text $length_report]] \n] 1 end] {
