@@ -235,7 +235,8 @@ A third ECO pass (probe)
 The same ECO script was run once more on run 28's second-pass database
 (``ECO_FROM=5_4_eco ECO_TO=5_4p_eco``, 7 threads, outside make, in a build
 directory of its own). It found no pin over a limit after its first repairs,
-mended no residual net, changed 30 cells and routed 34 nets again, and
+mended 4 residual nets (10 pins within 2% of the slew limit), changed 30
+cells and routed 34 nets again, and
 its router ended at 0 violations. On its own extraction it reads +0.219 ns
 setup and no slew, capacitance or fanout miss (its timing report has no
 electrical section). Its database did not go through the later stages or
