@@ -331,3 +331,23 @@ for release 1.0.
      - 132,589 (synthesis)
      - not read
      - 28-residual-repair.rst
+   * - 29
+     - sign-off (SIGNOFF PASS; three ECO passes)
+     - +0.219 (sign-off)
+     - 0
+     - +0.077 (ff)
+     - 0
+     - 0 (sign-off)
+     - 132,589 (synthesis)
+     - 1.27
+     - 29-third-eco-pass.rst
+   * - 30
+     - first ECO pass (running; clean build directory, repeats run 26 up to detailed routing byte for byte)
+     - +0.28 (route)
+     - 0
+     - not read
+     - 0
+     - not run
+     - 132,589 (synthesis)
+     - not read
+     - 29-third-eco-pass.rst
