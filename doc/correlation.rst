@@ -7,15 +7,20 @@ specification requires the global-route estimate to follow the extraction
 closely enough that the stage margins mean something: the estimated wire
 capacitance within 10% of the extraction for 90% of the nets longer than
 200 um, and a global-route WNS within 0.4 ns of the sign-off WNS. This page
-records both on run 20 (runs/20-last-stages.rst), the run whose views are
-committed, states how the estimates are derived from the kit, and gives
-the stage margins of the same run. Run 20 took run 19's database after its
-second ECO pass (runs/19-top-clearance.rst) through the ``stubs`` and
-``sync`` stages, so its placement, clock tree, global route, detailed route
-and ECO passes are those of run 19. The ``stubs`` stage cut back 58 met4
-strap ends above the macros and routed 23 nets again, and the ``sync``
-stage hung two synchronisers' second stages on the clock net of their first
-stage and routed those clock nets again.
+records both on run 29 (runs/29-third-eco-pass.rst), the run whose
+``signoff run`` ended SIGNOFF PASS and whose views are committed. It also
+states how the estimates are derived from the kit, and gives the stage
+margins of the same run.
+
+Run 29 took run 28's build directory through a third ECO pass and every
+stage after it. Its placement, clock tree, global route and detailed route
+are therefore those of run 26, and its first two ECO passes are those of
+run 28. Run 30, built from an empty build directory, repeated every stage
+up to detailed routing byte for byte (runs/29-third-eco-pass.rst). The
+third pass added, moved or resized 30 cells. The ``stubs`` stage found no
+strap end to cut back and routed no net again. The ``sync`` stage hung the
+second stages of ``u_ring.u_capture_sync`` and ``u_status.u_request_sync``
+on the clock net of their first stage (reports/5_6_sync.txt).
 
 Comparison
 ----------
@@ -25,97 +30,198 @@ Comparison
 which OpenRCX makes with the kit's maximum rules
 (rules.openrcx.sky130A.max.calibre). A net is long when its detailed route
 is over 200 um. Power and ground nets are left out. For each long net the
-script compares the wire capacitance that the global-route stage wrote
-(reports/5_1_grt_wire_cap.txt, written at the end of the stage, after its
-antenna and timing repair) with the net's total capacitance in the SPEF. Neither figure
-holds pin capacitance. The global-route WNS is the slow corner's worst
-setup slack at the end of that stage with the route stage's 0.375 ns of
-uncertainty (reports/5_1_grt_slack.txt), and the sign-off WNS is the
-setup slack of ``func`` at ss_100C_1v60 from the sign-off report.
+script compares the wire capacitance of the last global route that laid the
+net with the net's total capacitance in the SPEF. Neither figure holds pin
+capacitance. The global-route stage writes the figure of every net at the
+end of the stage, after its antenna and timing repair
+(reports/5_1_grt_wire_cap.txt). Each ECO pass writes the figure of every
+net that its incremental global route lays anew
+(reports/5_3_eco_grt_wire_cap.txt, 5_4_eco_grt_wire_cap.txt and
+5_4b_eco_grt_wire_cap.txt), and that figure replaces the earlier one. The
+global-route WNS is the slow corner's worst setup slack at the end of the
+global-route stage with the route stage's 0.375 ns of uncertainty
+(reports/5_1_grt_slack.txt), and the sign-off WNS is the setup slack of
+``func`` at ss_100C_1v60 from the sign-off report.
 
-.. list-table:: Run 20
+.. list-table:: Run 29
    :header-rows: 1
    :widths: 46 24 30
 
    * - Figure
      - Specification
-     - Run 20
+     - Run 29
    * - Long nets compared within 10% of extraction
      - at least 90%
-     - 66.9% of 6,059 (**missed**)
+     - 67.3% of 6,230 (**missed**)
    * - Global route over extraction, median
      -
      - 0.953
    * - Global-route WNS
      -
-     - -0.027 ns
+     - +0.026 ns
    * - Sign-off WNS
      -
-     - -0.069 ns
+     - +0.219 ns
    * - Gap between the two
      - at most 0.4 ns
-     - 0.042 ns (met)
+     - 0.193 ns (met)
    * - Long nets without a global-route estimate
      - at most 1%
-     - 98 of 6,157 (**missed**)
+     - 0 of 6,230 (met)
 
-The script's lines in run 20's ``make release``::
+The script's lines in run 29's ``make release``::
 
-   6157 nets over 200 um as routed, 6059 compared; global route over extraction at the median 0.953
-   OPEN capacitance: 66.9% of 6059 nets over 200 um within 10% of extraction, at least 90%
-   OPEN unmatched: 98 of 6157 long nets not compared, 0 SPEF nets not in the database, 0 other SPEF warnings, at most 1% in all
-   PASS wns: global route -0.027 ns, sign-off -0.069 ns (func, ss_100C_1v60), 0.042 ns apart, at most 0.4
+   1294 nets take their estimate from an ECO pass's global route, 376 keep an earlier one that the pass did not lay again
+   6230 nets over 200 um as routed, 6230 compared; global route over extraction at the median 0.953
+   OPEN capacitance: 67.3% of 6230 nets over 200 um within 10% of extraction, at least 90%
+   PASS unmatched: 0 of 6230 long nets not compared, 0 SPEF nets not in the database, 0 other SPEF warnings, at most 1% in all
+   PASS wns: global route +0.026 ns, sign-off +0.219 ns (func, ss_100C_1v60), 0.193 ns apart, at most 0.4
+   CORRELATION PASS
 
-Both misses stand in signoff/pending, so the script reports them as open
-and ends with ``CORRELATION PASS``.
+The capacitance miss stands in signoff/pending
+(``correlation.capacitance``), so the script reports it as open and ends
+with ``CORRELATION PASS``. The other two rows pass on their own.
 
-The nets furthest from their extraction are detours of the global route.
-The global route gave the four below 3.6 to 4.7 times the length that the
-router laid. The worst reads +314%, against +1,027% on run 17:
+Worst nets
+~~~~~~~~~~
+
+The script lists the ten long nets furthest from their extraction. In run
+29 they are:
 
 .. code-block:: text
 
    net                                          routed_um  grt_um  grt_fF  spef_fF   change
-   net34726                                         260.5   931.5  162.86    39.36  +313.8%
-   g_lane[2].u_lane.l1_dty[12]                      235.6   938.4  159.11    40.10  +296.8%
-   net26268                                         224.8  1048.8  159.63    40.24  +296.7%
-   scan_enable_buffer_101_net                       332.1  1228.2  233.67    64.59  +261.8%
+   net29977                                         226.1  1097.1  350.26    53.16  +558.9%
+   residual_buffer_net_35                           495.4       -  636.49   109.56  +480.9%
+   net44400                                         300.5       -  255.72    73.85  +246.3%
+   u_track_store.g_slice[0].u_sram.dout1_q[4]       242.6   303.6  157.01    48.89  +221.1%
+   u_track_store.g_slice[3].u_sram.dout1_q[31]      318.1  1511.1  206.19    71.50  +188.4%
+   net31891                                         596.7   890.1  321.33   122.32  +162.7%
+   net33288                                         410.2  1593.9  229.56    89.90  +155.4%
+   net33170                                         468.2  1876.8  244.25    95.97  +154.5%
+   net37457                                         321.9   351.9  194.76    77.03  +152.8%
+   net30356                                         580.4   855.6  290.44   123.26  +135.6%
 
-In run 20 the two WNS figures are of the same path, from
-``u_intake.trk_data_q[57]_reg`` into ``u_intake.u_divider.sat_q[0]_reg``.
-It carries no hold cell. Its launch register is a port register, which the
-port balance clocks through four more clock buffers, 1.56 ns after the
-divider's register at sign-off. The path has the same 77 pins, clock paths
-included, at both stages, and the ECO passes upsized three of its gates.
-The gap of 0.042 ns is therefore the estimate's error on this one path,
-together with those three gates. It says little about other paths, since
-the two ECO passes changed 546 and 64 cells, 40 of them hold buffers.
+The ``grt_um`` column is the length that the global-route stage laid
+(reports/5_1_grt_wire_length.csv), while ``grt_fF`` is the estimate of the
+last global route that laid the net. The ECO passes write no length. A
+dash marks a net that the global-route stage did not lay, and both were
+created by the first ECO pass. Seven of the ten take
+their estimate from the first ECO pass (reports/5_3_eco_grt_wire_cap.txt),
+and for these the length shown is not the length behind the estimate.
+``net29977`` is one of them. The global-route stage laid it 1,097.1 um and
+estimated 162.7 fF, and the first pass laid it again and estimated
+350.3 fF, against 53.2 fF extracted on 226.1 um of route. Three nets keep
+the stage's estimate and are plain detours, laid 3.9 to 4.8 times their
+routed length (``u_track_store.g_slice[3].u_sram.dout1_q[31]``,
+``net33288`` and ``net33170``). The worst net reads +558.9%, against
++313.8% in run 20.
 
-Nets without an estimate
-~~~~~~~~~~~~~~~~~~~~~~~~
+Estimates from the ECO passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 98 long nets that have no global-route figure (``net44390`` to
-``net44680``) are numbered after the last net of the global-route report
-(``net44389``). The repair of the two ECO passes, which added 189 buffers,
-created them after the global route had written its report. They are
-counted as unmatched, and they alone take that figure over its 1%. A
-further 236 nets have no detailed route in the database, 213 of them SRAM
-data outputs. OpenROAD reports them (GRT-0239), and they are not counted as
-long nets.
+Of run 29's 6,230 long nets, 303 take their estimate from an ECO pass: 246
+from the first, 49 from the second and 8 from the third. 193 of them are
+not in the global-route stage's files, since the passes created them. 151 of the 303 are within 10% of
+their extraction (49.8%), against 4,042 of the other 5,927 (68.2%). These
+counts come from the list of compared nets described under Capacitance
+target, read against the four global-route files.
 
-Since commit 0c23a5b each ECO pass writes the global route's wire
-capacitance of every net that it routes anew (reports/5_3_eco, 5_4_eco and
-5_4b_eco ``_grt_wire_cap.txt``), and the script takes a net's estimate from
-the last global route that laid it. The incremental global route does not
-lay again every net that it is given: of 7 nets whose drivers a probe on
-run 26's routed database moved by 4.6 um, the 3 whose guides changed read
-2.7 to 18.4 fF and the 4 whose guides stayed read zero. Run 28 left 91
-long nets unmatched, each with a zero in a pass's file. A zero in a pass's
-file now leaves the net's earlier estimate; a net with no other estimate
-is still unmatched. On run 28's files and database the script then reads
-0 of 6,229 long nets unmatched and 67.3% of them within 10%; with 70 long
-nets taken out of the global-route report and given a zero in an ECO file
-it reads 70 unmatched and fails.
+Since commit 0c23a5b each ECO pass writes its global-route file, and the
+script takes a net's estimate from the last global route that laid it. The
+incremental global route does not lay again every net that it is given. Of
+7 nets whose drivers a probe on run 26's routed database moved by 4.6 um,
+the 3 whose guides changed read 2.7 to 18.4 fF and the 4 whose guides
+stayed read zero. Run 28 left 91 long nets unmatched, each with a zero in a
+pass's file. A zero in a pass's file now leaves the net's earlier estimate,
+and a net with no other estimate is still unmatched. On run 28's files and
+database the script then read 0 of 6,229 long nets unmatched and 67.3% of
+them within 10%. With 70 long nets taken out of the global-route report and
+given a zero in an ECO file it read 70 unmatched and failed. Run 29 leaves
+no long net unmatched.
+
+A further 237 nets have no detailed route in run 29's final database, 213
+of them SRAM data outputs. OpenROAD reports them (GRT-0239), and they are
+not counted as long nets.
+
+WNS
+~~~
+
+In run 29 the two WNS figures are of different paths.
+
+At the end of the global-route stage the worst path runs from
+``g_lane[2].u_lane.l3_den[15]_reg`` into
+``g_lane[2].u_lane.u_recip.r1_mant[1]_reg`` at +0.026 ns. Detailed routing
+read the same 75 pins, clock paths included, with the same cells, at
++0.285 ns (reports/5_2_route.rpt). The first ECO pass then put a buf_6
+(``wire44229``) between the path's o21ai_4 (``g_lane[2].u_lane._34900_``)
+and ``place25994``, and made ``place25993`` a buf_6 instead of a buf_4, as
+5_2_route.def and 5_3_eco.def show. The sign-off's endpoint slacks
+(timing/func/ss_100C_1v60/sta.tsv of the sign-off run) give this endpoint
++0.991 ns.
+
+The sign-off's worst path runs from ``u_intake.g_position[15].x[2]_reg``
+into ``u_intake.x_low_square_q[12]_reg``. It has the same 75 pins and the
+same cells in every report from the end of the global-route stage on, so
+its slack can be followed through the stages. The data path below is the
+arrival at the D pin less the arrival of the launch clock at the CLK pin.
+
+.. list-table:: Run 29, u_intake.g_position[15].x[2]_reg to u_intake.x_low_square_q[12]_reg at ss_100C_1v60 (ns)
+   :header-rows: 1
+
+   * - Report
+     - Launch clock
+     - Data path
+     - Capture clock
+     - Slack
+   * - global route (5_1_grt.rpt)
+     - 6.247
+     - 11.338
+     - 18.090
+     - +0.075
+   * - detailed route (5_2_route.rpt)
+     - 6.213
+     - 11.066
+     - 18.052
+     - +0.330
+   * - first ECO pass (5_3_eco.rpt)
+     - 6.211
+     - 11.114
+     - 18.054
+     - +0.284
+   * - second ECO pass (5_4_eco.rpt)
+     - 6.212
+     - 11.186
+     - 18.056
+     - +0.214
+   * - third ECO pass (5_4b_eco.rpt)
+     - 6.212
+     - 11.179
+     - 18.055
+     - +0.219
+   * - sign-off (setup.rpt, func)
+     - 6.212
+     - 11.179
+     - 18.055
+     - +0.219
+
+On this path the global route was 0.144 ns pessimistic. Detailed routing
+shortened the data path by 0.27 ns, and 0.28 ns of that is at
+``u_intake._32153_`` (nand2_1) and the gate that it drives. The output net
+of ``u_intake._32153_``, ``u_intake._13351_``, was laid 193.2 um by the
+global route and routed 68.9 um. The global-route stage estimated its wire
+at 28.6 fF, and the load on the gate, pins included, fell from 33 fF at
+global route to 20 fF after routing. The net is shorter than 200 um as
+routed, so the capacitance comparison does not count it. Both clock
+arrivals moved about 0.035 ns earlier after routing and largely cancel. The
+ECO passes then added 0.11 ns to the data path without changing a cell on
+it, through small changes of load on several of its nets (the output of
+``place34439`` went from 60 to 62 fF, for example).
+
+The gap of 0.193 ns therefore does not measure the estimate on one path.
+On the path that sets the sign-off figure the estimate's error is 0.144 ns,
+and the path that set the global route's figure was changed by the first
+ECO pass.
 
 Estimates
 ---------
@@ -211,10 +317,11 @@ against placement, 1.091 for clock nets against the clock-tree stage).
      - 0.241, 0.815
      - 0.190, 1.231
 
-The factors were fitted on run 11 and applied unchanged to every later
-run. On run 11 they put 72.5% of the long nets within 10% at a median of
-0.970. Run 15, routed with them, reads 69.5% and 0.959, run 17 68.9% and
-0.959, and run 20 66.9% and 0.953.
+The layer RC file of run 29's build holds the values of both tables. The
+factors were fitted on run 11 and applied unchanged to every later run. On
+run 11 they put 72.5% of the long nets within 10% at a median of 0.970.
+Run 15, routed with them, reads 69.5% and 0.959, run 17 68.9% and 0.959,
+run 20 66.9% and 0.953, and run 29 67.3% and 0.953.
 
 Stage margins
 -------------
@@ -223,13 +330,13 @@ Each stage times its database at ss_100C_1v60 with the SDC's 0.375 ns of
 setup uncertainty plus its own margin, and must end at a WNS of zero or
 better. scripts/stage_margins.tcl reads the stage reports and the sign-off
 report, and checks that the uncertainty on every reported path is the
-stage's own. Its last stage report is that of the third ECO pass
-(reports/5_4b_eco.rpt; the second pass's, reports/5_4_eco.rpt, up to run
-28). The ``stubs`` and ``sync`` stages come after that
-database and write no timing report, so their changes show only in the
-sign-off row. On run 20's reports it gives:
+stage's own. Its last stage report is the third ECO pass's
+(reports/5_4b_eco.rpt), which took the place of the second pass's
+(reports/5_4_eco.rpt) in run 29. The ``stubs`` and ``sync`` stages come
+after that database and write no timing report, so their changes show only
+in the sign-off row. In run 29's ``make release`` it gives:
 
-.. list-table:: Run 20, slow corner
+.. list-table:: Run 29, slow corner
    :header-rows: 1
 
    * - Stage
@@ -243,59 +350,139 @@ sign-off row. On run 20's reports it gives:
      - 1.375
      - +0.11
      - 0
-     - 0.05
+     - +0.05
    * - clock tree
      - 0.6
      - 0.975
-     - -1.60
-     - -8.42
-     - -0.02
+     - +0.30
+     - 0
+     - -0.01
    * - global route
      - 0
      - 0.375
-     - -0.03
-     - -0.03
-     - -0.05
+     - +0.03
+     - 0
+     - -0.00
    * - detailed route and ECO
      - 0
      - 0.375
-     - -0.06
-     - -0.06
-     - -0.05
+     - +0.22
+     - 0
+     - -0.01
    * - sign-off
      - 0
      - 0.375
-     - -0.069
-     - -0.069
-     - 0.091
+     - +0.219
+     - 0
+     - +0.077
 
-The sign-off TNS is the sign-off's own figure (one endpoint, 0.069 ns in
-all), which the script does not print. Placement meets its margin. The
-clock-tree row was not in signoff/pending when run 20's release ran, so
-the script failed (``STAGE_MARGINS FAIL``). The three later rows were
-listed there with run 17's figures and were reported as open. All four
-rows now stand in signoff/pending with run 20's figures, and the script
-has not been run since. From the clock tree on, the stage reports give
-hold down to -0.05 ns and do not name the path. The sign-off meets hold
-(+0.091 ns at tt), and the hold miss of run 19's sign-off, between the two
-stages of ``u_ring.u_capture_sync``, is gone after the ``sync`` stage put
-both stages on one clock net. The causes of the setup misses are:
+Every stage meets its margin and the script ends with
+``STAGE_MARGINS PASS``. No stage row stands in signoff/pending. The TNS of
+each stage is its report's ``tns max`` line. The script prints no TNS for
+the sign-off, which is zero because no endpoint has negative setup slack in
+any mode or corner. The sign-off's hold figure is the worst over every mode
+and corner, at ff_n40C_1v95, from ``u_record.record[72]_reg`` into an SRAM
+``din0[8]``.
 
-- Clock tree. The stage read -0.821 ns before its hold repair and
-  -1.600 ns after it, which added 2,564 buffers. The worst path then runs
-  from ``u_intake.trk_data_q[57]_reg`` into
-  ``u_intake.u_divider.sat_q[0]_reg``. Its launch register is a port
-  register, which the stage's port balance (178 buffers for the port
-  registers of ``clk``) put behind three more clock buffers (0.84 ns), so
-  that it is clocked 1.28 ns after the divider's register.
-- Global route. The same path reads -0.027 ns after the stage's repair,
-  from -2.673 ns after its diodes. The stage balanced the port registers
-  again on the global routes with 43 more buffers, which left them at
-  7.131 to 7.477 ns.
-- Detailed route and ECO. On the stages' own extractions the same path
-  reads -0.210 ns after detailed routing, -0.158 ns after the first ECO
-  pass and -0.064 ns after the second.
-- Sign-off. One endpoint misses, on the same path (-0.069 ns).
+The stage reports give hold down to -0.01 ns and do not name the path. At
+the end of the global-route stage it is -0.004 ns at the fast corner and
++0.203 ns at the slow one (reports/5_1_grt_slack.txt). The third ECO
+pass's hold repair left one endpoint below zero, the second stage of
+``u_ring.u_capture_sync`` at -0.007 ns (logs/5_4b_eco.log), which the
+``sync`` stage then moved to its first stage's clock net.
+
+Each stage's worst setup slack before and after its repair, from the same
+build:
+
+- Placement. -0.32 ns (TNS -0.59 ns) after global placement
+  (reports/3_1_global.rpt), and +0.11 ns after repair and legalisation,
+  from ``u_intake.g_position[19].tx[5]_reg`` into
+  ``u_intake.px_low_q[18]_reg``.
+- Clock tree. -0.02 ns with the tree built (reports/4_1_tree.rpt, where
+  hold reads -1.87 ns), and +0.30 ns after the port balance and the setup
+  and hold repair (203 hold buffers), from
+  ``g_lane[3].u_lane.l0_track[34]_reg`` into
+  ``g_lane[3].u_lane.l1_dtx[11]_reg``.
+- Global route. -0.18 ns (TNS -0.92 ns) after routing and the antenna
+  diodes (reports/5_1_grt_routed.rpt), and +0.03 ns after the stage
+  balanced the port registers again (4 buffers) and repaired timing, on the
+  path into ``g_lane[2].u_lane.u_recip.r1_mant[1]_reg`` above.
+- Detailed route and ECO. +0.28 ns after detailed routing, where a
+  ``scan_en`` path into ``u_ring.ring[175]_reg`` is worst, then +0.13,
+  +0.21 and +0.22 ns after the three ECO passes. The passes added, moved or
+  resized 744, 96 and 30 cells and inserted 235, 16 and 19 hold buffers.
+  The third pass ends on the sign-off's worst path.
+- Sign-off. +0.219 ns on that same path, so the ``stubs`` and ``sync``
+  stages left it as the third pass did.
+
+Capacitance target
+------------------
+
+The capacitance figure stays open in signoff/pending with run 29's figure,
+67.3% of 6,230 long nets within 10% of extraction, against 90%. Neither a
+common scale error nor the few long detours sets it.
+
+The analysis below uses a list of run 29's compared nets, with each net's
+deviation, routed and global-route lengths, estimate and extraction. It was
+written by a copy of scripts/correlation.tcl that also lists every compared
+net, run after the release on the same final database and sign-off
+extraction. Its figures equal those of the release (6,230 nets, 4,193
+within 10%, median 0.953, the same ten worst nets). The list is not kept in
+the repository, and the figures below were computed from it with Python.
+The length ratio is taken over the 6,037 nets that have a global-route
+length.
+
+.. list-table:: Run 29, long nets by percentile
+   :header-rows: 1
+
+   * - Percentile
+     - 5th
+     - 10th
+     - 25th
+     - 50th
+     - 75th
+     - 90th
+     - 95th
+   * - Estimate over extraction
+     - 0.827
+     - 0.853
+     - 0.901
+     - 0.953
+     - 1.010
+     - 1.081
+     - 1.142
+   * - Global-route over routed length
+     - 1.030
+     - 1.050
+     - 1.092
+     - 1.177
+     - 1.320
+     - 1.462
+     - 1.551
+
+- Scale. With every estimate multiplied by one factor, at most 74.2% of
+  the nets are within 10% (4,624 nets, at 1.057). Any factor from 1.050 to
+  1.058 gives 73.9% to 74.2%. The 90th percentile of the ratio is 1.27
+  times the 10th, more than the 1.22 that a window of 10% either side
+  spans.
+- Detours. The global route laid 81 of the 6,037 nets more than 1.75 times
+  their routed length. 23% of them are within 10%, and if all of them were,
+  the figure would be 68.3%.
+- Length. Of the 1,673 nets whose global-route length is within 10% of
+  their routed length, 64.7% have their capacitance within 10%, against
+  68.9% of the other 4,364. The correlation coefficient of the two ratios
+  is 0.31.
+- ECO estimates. If all 303 nets estimated by an ECO pass were within 10%,
+  the figure would be 69.7%.
+
+The figure is therefore limited by the spread of the capacitance per
+micron among nets whose length the global route gets about right. On run
+11 a fit of the extraction on the routed lengths per layer put 91.3% of the
+long nets within 10%, and the best per-layer values on the global routes
+78%. The layer values would thus suffice on the router's own layer lengths,
+which points at the layers on which the global route lays a net. Run 29's
+list holds no length per layer, so this was not measured. New layer values
+or a common factor cannot reach 90% on run 29's global route.
 
 Not checked
 -----------
@@ -304,14 +491,15 @@ Not checked
   typical extractions were not compared with an estimate.
 - The layer factors were fitted on run 11 and have not been fitted again on
   any later run. The fit is not scripted in the repository.
-- A per-layer RC cannot reach 90% within 10% on its own. On run 11 even a
-  fit of the extraction on the routed lengths per layer put 91.3% of the
-  long nets within 10%, and the best per-layer values on the global routes
-  78%. The rest is in nets that the global route detours or lays on other
-  layers than the router, so the capacitance target needs a global route
-  that follows the router more closely, not new RC values.
+- The analysis under Capacitance target is not scripted in the repository,
+  and its list of nets came from a copy of the script run outside
+  ``make release``.
+- The lengths behind the ECO passes' estimates are not written, so the 303
+  nets that they estimate were not compared by length.
+- The WNS gap was compared only on the paths that the stage reports list
+  (the five worst of each path group). The global-route stage keeps no
+  slack per endpoint, so the gap was not measured endpoint by endpoint.
 - The placement and clock-tree estimates were not compared net by net with
-  the extraction on run 20.
-- The ``stubs`` and ``sync`` stages were timed only by the sign-off run.
-  Its setup figure equals that of run 19's sign-off (-0.069 ns), which ran
-  without them.
+  the extraction on run 29.
+- The ``sync`` stage was timed only by the sign-off run. Its worst setup
+  path reads the same as after the third ECO pass (+0.219 ns).

@@ -6,18 +6,20 @@ met1, met4 and met5, eight SRAM macros inside, and its signal pins on the
 west, east and south edges. What is seen at the ports is specified in the
 interface document (doc/interface.rst), and the plan gives the floorplan and
 clocking. This page gives what the chip level must provide and may assume.
-Its figures are those of run 20 (runs/20-last-stages.rst), whose abstract
-and timing models are the ones in views/. Release 1.0 holds run 17's views,
-not these. Run 20 is **not signed off**, and the last section lists what is
-open.
+Its figures are those of run 29 (runs/29-third-eco-pass.rst), whose abstract
+and timing models are the ones in views/. Run 29 reused run 28's build
+directory, so its stages up to the second ECO pass are those of runs 26 and
+28, and the third ECO pass and every later stage were run anew. Run 29 is
+signed off, and the last section gives its sign-off state and what stays
+open. Release 1.0 was made from run 17 (runs/release-checklist.rst), so its
+views are not these.
 
 Outline
 -------
 
-The outline and the macro places are those of run 20's final database and
-abstract. Run 20 keeps run 19's floorplan, which leaves 6 um clear above
-each macro row as well as below it, so the candidate-store row lies 6.9 um
-lower than in run 17.
+The outline and the macro places are those of run 29's final database and
+abstract. The floorplan leaves 6 um clear above each macro row as well as
+below it.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +49,10 @@ evenly spaced slots without a gap. Within a group the bit order is the one
 that the pin placer chose, and the constraints do not fix it, so the chip
 must take each bit's position from the committed LEF abstract
 (views/becard_vtp.lef). Positions below are the centre of the pin along its
-edge, as run 20's abstract has them. They have not moved since run 17.
+edge, as run 29's abstract has them. Every signal pin is where run 17's and
+run 20's abstracts had it.
 
-.. list-table:: Signal pins, run 20
+.. list-table:: Signal pins, run 29
    :header-rows: 1
    :widths: 30 8 8 14 40
 
@@ -119,7 +122,7 @@ supply bars.
 The supply pins are the met5 straps, 3.2 um wide, across the whole die
 width. They alternate 27.2 um apart, so each net repeats every 54.4 um:
 
-.. list-table:: Supply pins on met5
+.. list-table:: Supply pins on met5, run 29
    :header-rows: 1
    :widths: 12 22 66
 
@@ -133,27 +136,29 @@ width. They alternate 27.2 um apart, so each net repeats every 54.4 um:
      - 28
      - y = 65.28 + 54.4 k, k = 0 to 27 (last at 1,534.08)
 
-Run 20's abstract has no other supply shape. The short ``VDD`` strap over
-the strip above the candidate-store row, which run 17's abstract had, is
-not in it. The abstract leaves met5 open apart from these pins, so that the
-chip's horizontal met5 straps can cross the block. A chip strap over the
-block either lies on one of the centre lines above with the same net, and
-then feeds the block's strap, or keeps met5 spacing from every pin shape.
+One more ``VDD`` strap lies over the strip above the candidate-store row,
+at y = 1,548.7 um from x = 293.14 to 2,318.74 um. It does not reach either
+edge. Run 17's abstract had it as well, and run 20's did not. The
+abstract leaves met5 open apart from these pins, so that the chip's
+horizontal met5 straps can cross the block. A chip strap over the block
+either lies on one of the centre lines above with the same net, and then
+feeds the block's strap, or keeps met5 spacing from every pin shape,
+the short ``VDD`` strap included.
 
-On run 20 the sign-off's static IR drop is 0.058% on ``VDD`` (1.04 mV, at
+On run 29 the sign-off's static IR drop is 0.058% on ``VDD`` (1.04 mV, at
 ``u_cand_store.g_slice[3]``) and 0.058% on ``VSS`` (1.04 mV, at
 ``u_track_store.g_slice[3]``), against the specification's 3% per rail.
-It takes each cell's power from the testbench's workload at tt, 175.6 mW
+It takes each cell's power from the testbench's workload at tt, 176.2 mW
 in all. Each SRAM draws 3.08 mW by its Liberty view on that workload, and
 the sign-off adds the specification's assumed 6 mW to every macro
 (``macro_mw`` in the locked limits), so each SRAM counts 9.08 mW and the
-eight 72.7 mW. The drop therefore rests on more SRAM power than the
+eight 72.6 mW. The drop therefore rests on more SRAM power than the
 specification assumes, and it is an estimate, because the SRAM view is
 typical only. The sign-off feeds each net from all of its met5 pin shapes
-(84 for ``VDD``, 87 for ``VSS``) as ideal sources, along their whole
+(85 for ``VDD``, 87 for ``VSS``) as ideal sources, along their whole
 length. A chip feeds the straps only at the block edges, so the figure is
 optimistic. ``make ir-estimate`` (flow/becard_vtp/ir.tcl) feeds each strap
-at both ends only, on the placed database, but it was not run on run 20.
+at both ends only, on the placed database, but it was not run on run 29.
 The block's figure is the whole budget for one level. A chip that adds its
 own drop must share the 3% between the levels.
 
@@ -174,13 +179,13 @@ Clocks
        synchronises every control that crosses between the two clocks.
 
 The tree inside the block is large, and its insertion delay must be
-allowed for at the chip level. The committed timing models (views/, run 20)
+allowed for at the chip level. The committed timing models (views/, run 29)
 give it as the earliest early and the latest late arrival at the clock's
 flip-flops, with the 5% OCV derate, counted from the arrival at the loads of
-the clock port's net. The mean is the sign-off's mean arrival at the registers,
-from which the port budgets below count.
+the clock port's net. The mean is the sign-off's mean arrival at the
+registers, from which the port budgets below count.
 
-.. list-table:: Insertion delay in the committed models, run 20 (ns)
+.. list-table:: Insertion delay in the committed models, run 29 (ns)
    :header-rows: 1
    :widths: 12 20 24 24 20
 
@@ -191,45 +196,47 @@ from which the port budgets below count.
      - Mean at the registers
    * - ``clk``
      - ss_100C_1v60
-     - 4.672, 4.954
-     - 8.086, 8.005
-     - 5.950
+     - 4.756, 4.952
+     - 7.942, 7.926
+     - 5.988
    * - ``clk``
      - tt_025C_1v80
-     - 2.620, 2.785
-     - 4.481, 4.485
-     - 3.314
+     - 2.644, 2.790
+     - 4.401, 4.439
+     - 3.338
    * - ``clk``
      - ff_n40C_1v95
-     - 1.752, 1.876
-     - 2.930, 2.986
-     - 2.203
+     - 1.759, 1.876
+     - 2.881, 2.957
+     - 2.219
    * - ``ring_clk``
      - ss_100C_1v60
-     - 2.797, 3.016
-     - 5.039, 4.782
-     - 3.976
+     - 2.767, 2.994
+     - 4.927, 4.848
+     - 4.020
    * - ``ring_clk``
      - tt_025C_1v80
-     - 1.566, 1.696
-     - 2.752, 2.678
-     - 2.202
+     - 1.548, 1.682
+     - 2.728, 2.726
+     - 2.234
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 1.043, 1.138
-     - 1.782, 1.785
-     - 1.449
+     - 1.033, 1.130
+     - 1.789, 1.818
+     - 1.469
 
 scripts/check_final.tcl times the late arrival of the rising edge at every
 clock pin on the sign-off extraction, from the clock edge at the port, at
-the slow and fast corners. On run 20 it gives ``clk`` 5.207 to 8.129 ns at
-the 15,385 registers and 5.599 to 7.332 ns at the 16 SRAM clock pins at ss,
-and 1.954 to 2.947 ns and 2.091 to 2.683 ns at ff. ``ring_clk`` reaches its
-356 registers at 3.139 to 5.086 ns at ss and 1.171 to 1.801 ns at ff. The
-check's latest figures lie 17 to 47 ps above the models' latest rising
+the slow and fast corners. On run 29 it gives ``clk`` 5.300 to 7.985 ns at
+the 15,385 registers and 5.746 to 7.216 ns at the 16 SRAM clock pins at ss,
+and 1.962 to 2.899 ns and 2.152 to 2.663 ns at ff. ``ring_clk`` reaches its
+356 registers at 3.106 to 4.975 ns at ss and 1.160 to 1.808 ns at ff. The
+check's latest figures lie 18 to 48 ps above the models' latest rising
 arrival, because they hold the delay from the port to the loads of its net.
 The check does not time the typical corner, so the arrival range at the
-registers and SRAM clock pins was not measured at tt.
+registers and SRAM clock pins was not measured at tt. The plan's budgets of
+0.25 ns spread and 2.0 ns insertion are not met and stay open (last
+section).
 
 Port timing
 -----------
@@ -288,6 +295,44 @@ because chain 7 runs through the ring on ``ring_clk``. The scan ports carry
 no data in operation and are timed there like the functional ports of their
 chain's clock.
 
+The constraints take the mean through one reference register per clock.
+The sign-off times one corner at a time and picks, at each corner, the
+register nearest the mean (Timing model, below). The SDC files that
+``make views`` writes are read at all three corners at once, so each names
+the one register whose largest distance from the mean over the three
+corners is least. On run 29 that is
+``g_lane[2].u_lane.l0_track[44]_reg`` for ``clk`` and
+``u_ring.ring[91]_reg`` for ``ring_clk``.
+
+The budgets hold only while the registers at the ports are clocked near the
+mean. The sign-off's clock check bounds their distance from it:
+
+.. list-table:: Port registers, largest distance from the mean, run 29 (ns)
+   :header-rows: 1
+   :widths: 14 14 16 12 12 12 20
+
+   * - Clock
+     - Registers
+     - Limit, ``func`` and ``shift``
+     - ss
+     - tt
+     - ff
+     - Register
+   * - ``clk``
+     - 186
+     - 0.5 and 1.2
+     - 0.302
+     - 0.192
+     - 0.136
+     - ``u_intake.trk_valid_q_reg``
+   * - ``ring_clk``
+     - 89
+     - 3.0 and 1.2
+     - 1.062
+     - 0.578
+     - 0.364
+     - ``u_ring_reset_sync.stage1_reg``
+
 Resets and test mode
 --------------------
 
@@ -309,7 +354,7 @@ is held inactive, and every clock gate is open while ``scan_en`` is high.
 Scan chains
 -----------
 
-.. list-table:: Run 20
+.. list-table:: Run 29
    :header-rows: 1
    :widths: 12 16 18 22 32
 
@@ -361,14 +406,15 @@ Scan chains
 
 The chains hold all 15,741 flops. No chain mixes clocks, so no lockup latch
 is needed. They are stitched by location after global placement and
-change whenever placement is run again. Run 20 keeps run 19's placement and
-its chains, and the lengths are those of the stitching report. ``make
-scan-shift`` shifts a pattern through every chain of the final netlist, and
-the sign-off times ``shift`` at ss and ff. On run 20 every chain shifted as
-reported, and ``shift`` met setup and hold at every corner. Only its port
-skew misses, at ss (last section). In operation ``scan_out``
-carries no defined value. Capture (``test_mode`` high, ``scan_en`` low) has
-no constraint mode and is not timed.
+change whenever placement is run again. Run 29 keeps run 26's placement and
+its chains, and the lengths are those of the stitching report in run 29's
+build directory. ``make scan-shift`` shifts a pattern through every chain
+of the final netlist, and the sign-off times ``shift`` at ss, tt and ff. On
+run 29 every chain shifted as reported, with the same flop count in the
+netlist as in the report, and ``shift`` met setup and hold at every corner
+(worst setup +6.601 ns at ss, worst hold +0.077 ns at ff). In operation
+``scan_out`` carries no defined value. Capture (``test_mode`` high,
+``scan_en`` low) has no constraint mode and is not timed.
 
 Protocol rules the chip must keep
 ---------------------------------
@@ -401,9 +447,10 @@ Views
 own extraction of it at the three corners (the kit's OpenRCX rules and via
 resistance), and ``make gds`` the layout. The abstract and the timing models
 are also committed in views/ (``make views-commit``), and the sign-off holds
-them equal to the ones just built. views/ holds run 20's abstract and its
-six models, and the ``rebuilt`` check of run 20's sign-off run found all
-seven equal to run 20's build.
+them equal to the ones just built. views/ holds run 29's abstract and its
+six models. The ``rebuilt`` check of run 29's sign-off run found all seven
+equal to run 29's build, and the committed files are byte for byte those in
+run 29's build directory.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +478,9 @@ Timing model
 
 Each model is measured on the routed block at its corner in the ``func``
 mode, with the port drivers and loads above, the 5% OCV derate and the SRAM
-derate. Scan shift is not modelled. Its arcs
+derate. Scan shift is not modelled. At every corner run 29's models carry
+121 setup and 119 hold arcs, 76 clock-to-output arcs (late ones in the
+setup file, early ones in the min file) and 4 clock-tree paths. The arcs
 count from the model's pins, after the driver of each input:
 
 .. list-table::
@@ -455,27 +504,27 @@ again at the chip level (``set_timing_derate 1.0`` on the cell). A timer
 keeps one clock-to-output arc between two pins, so each corner has two
 files: becard_vtp_PVT.lib serves setup and becard_vtp_PVT_min.lib serves
 hold (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA, or a
-tool's min library). Every other arc is the same in both. The reset inputs
-carry a recovery arc only, since the block bounds them by a maximum delay
-instead of a budget.
+tool's min library). Every other arc is the same in both. Each reset input
+has one setup arc, against ``clk`` for ``rst_n`` and ``ring_clk`` for
+``ring_rst_n``, which carries the block's recovery check, and no hold arc,
+since the block bounds the resets by a maximum delay instead of a budget.
 
 The port budgets count from the clock arrival at the register that the
-sign-off picks nearest the mean (previous section), its late arrival for
-maximum delays and its early arrival for minimum delays. On run 20 that
-register is ``g_lane[3].u_lane.g_entry[0].g_upper.value[7]_reg`` at ss, at
-6.248 and 5.653 ns (mean 5.950 ns), and
-``g_lane[3].u_lane.u_recip.r4_product[3]_reg`` at ff, at 2.313 and
-2.093 ns (mean 2.203 ns). For ``ring_clk`` it is ``u_ring.ring[226]_reg``
-at ss (4.175 and 3.777 ns, mean 3.976 ns) and ``u_ring.ring[194]_reg`` at
-ff (1.522 and 1.377 ns, mean 1.449 ns).
+sign-off picks nearest the mean (Clocks section), its late arrival for
+maximum delays and its early arrival for minimum delays. On run 29 that
+register is ``u_config.cuts1[30]_reg`` at ss, at 6.287 and 5.688 ns (mean
+5.988 ns), and ``u_stream.bus_data[122]_reg`` at ff, at 2.330 and
+2.108 ns (mean 2.219 ns). For ``ring_clk`` it is ``u_ring.ring[91]_reg``
+at ss (4.213 and 3.812 ns, mean 4.020 ns) and ``u_ring.ring[98]_reg`` at
+ff (1.543 and 1.396 ns, mean 1.469 ns).
 
 ``make model-check`` times the ss and ff models in a top that drives and
 loads every port with the budgets, and compares each port's setup and hold
 slack, rise and fall apart, with the routed block's own. The limit is the
-larger of 20 ps and 2% of the port's clock period. On run 20's database
+larger of 20 ps and 2% of the port's clock period. On run 29's database
 and committed models every port passes:
 
-.. list-table:: Model check, run 20, largest difference (ps)
+.. list-table:: Model check, run 29, largest difference (ps)
    :header-rows: 1
    :widths: 20 20 15 15 15 15
 
@@ -487,8 +536,8 @@ and committed models every port passes:
      - ff hold
    * - ``trk_*``
      - 250
-     - +1
      - -1
+     - +1
      - 0
      - 0
    * - ``dec_*``
@@ -499,10 +548,10 @@ and committed models every port passes:
      - 0
    * - ``scan_*``
      - 250 (``clk``), 2,000 (``ring_clk``)
+     - -2
+     - +2
      - -1
      - +1
-     - 0
-     - 0
    * - ``ring_*``
      - 2,000
      - -3
@@ -513,49 +562,94 @@ and committed models every port passes:
 The difference is the model's slack less the block's, so a negative one
 means that the model reads worse than the block. The writer takes the
 latest early and the earliest late arrival among a clock port's loads so
-that no arc reads better. Even so, on run 20 some arcs read up to 3 ps
+that no arc reads better. Even so, on run 29 some arcs read up to 3 ps
 better than the block (``ring_capture`` hold at ss), well within the limit.
 The tt model is written the same way but is not timed against the block.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The sign-off run of run 20 (``signoff run --record`` within ``make
-release``) ended SIGNOFF FAIL: 22 checks passed, routing and lvs failed,
-and antenna, drc, slack, clocks and electrical are open. Routing and LVS
-are clean. They failed only because signoff/pending still held run 17's
-rows for them, which matched nothing. Those rows have since been dropped,
-and each miss below stands in signoff/pending with its run 20 figure. Hold
-is met at every corner in both modes (+0.091 ns at tt, +0.097 ns at ff).
+Run 29's ``make release`` ran the whole sign-off (signoff 1.6d, with
+``--record``) on the final database and ended SIGNOFF PASS. 29 checks
+passed, and lock, frozen, levels, faults and record were not applicable.
+The run was made in a second checkout of the repository, where the lock
+check does not apply, and ``signoff run --only lock`` in the main checkout
+passes (2 of 2 items). The run's figures are recorded in runs/signoff.csv.
+``signoff run --release``, run afterwards in the main checkout on commit
+1e89bf4 with run 29's build directory, also ended SIGNOFF PASS. 31 checks
+passed, lock and record among them (the record check holds runs/signoff.csv
+to the run's figures), and frozen, levels and faults were not applicable.
+The rows that signoff/pending still holds are the project's own, which the
+sign-off does not judge.
 
-- Setup misses by 0.069 ns at ss, on one endpoint, from
-  ``u_intake.trk_data_q[57]_reg`` into ``u_intake.u_divider.sat_q[0]_reg``.
-  The launch register is a port register, which the flow's port balance
-  clocks through four more clock buffers, so that it is clocked 1.56 ns
-  after the divider's register.
-- The registers at the ports must be clocked within 0.5 ns of the mean
-  arrival. At ss all 186 port registers of ``clk`` are over, up to
-  1.216 ns (``u_intake.op_position_q[31][2]_reg`` at 7.166 ns against the
-  mean 5.950 ns), and at tt 95 are over, the worst at 0.655 ns. At ff the
-  worst is 0.413 ns. In ``shift`` the same register misses its 1.2 ns limit
-  by 16 ps at ss. Run 20's flow balances the port registers to within
-  0.35 ns of the latest of them, not to the mean.
-- Clock-pin slew reaches 329.3 ps at tt, on
-  ``g_lane[3].u_lane.l1_dy[13]_reg/CLK``, with 88 of 15,741 clock pins over
-  150 ps.
-- The clock tree misses its plan. The arrival spread of ``clk`` is
-  2.923 ns at ss and 0.993 ns at ff, and its latest arrival 8.129 ns at ss.
-  ``ring_clk`` spreads 1.948 ns and arrives at most 5.086 ns at ss. The
-  plan allows 0.25 ns and 2.0 ns.
-- 173 pins break the slew limit at ss (9 at tt, 9 at ff), worst 2.402 ns
-  at ``u_rank.g_entry[2].g_upper.value[32]_reg/SCD``. Two pins break the
-  capacitance limit at ss: ``u_track_store.g_slice[1].u_sram.u_macro/dout1[2]``
-  at 126.1 fF against 27.56 fF, and
-  ``u_rank.g_entry[2].g_upper.value[25]_reg/Q`` at 173.4 fF against
-  107.1 fF. Their causes were not traced.
-- DRC finds one npc.2 violation, at (169.82, 1,168.11) um, between two
-  cells that abut in a row of the lane band (``place28641`` and
-  ``g_lane[0].u_lane._28843_``).
-- One net breaks the antenna ratio, 432.46 against 400 on met3 of
-  ``scan_enable_buffer_265_net`` at ``u_intake.drop_low_q[7]_reg/SCE``.
-- The correlation and stage-margin targets are missed (doc/correlation.rst).
+.. list-table:: Sign-off, run 29
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Result
+   * - Setup
+     - +0.219 ns at ss in ``func``, from
+       ``u_intake.g_position[15].x[2]_reg`` to
+       ``u_intake.x_low_square_q[12]_reg``. +6.601 ns at ss in ``shift``
+   * - Hold
+     - +0.284 ns at ss, +0.138 ns at tt and +0.077 ns at ff in both modes,
+       the last from ``u_record.record[72]_reg`` to ``din0[8]`` of
+       ``u_cand_store.g_slice[2]``
+   * - Clock-pin slew at tt
+     - 140.51 ps, 0 of 15,741 pins over 150 ps
+   * - Slew, capacitance, fanout
+     - no pin over at ss, tt or ff. The worst slew is 0.731 ns at ss on
+       ``addr0[3]`` of ``u_cand_store.g_slice[2]``, against 0.75 ns
+   * - Routing
+     - 0 violations, 0 of 150,913 signal nets open, no short, no net above
+       met4
+   * - Antennas, DRC
+     - no net breaks an antenna rule. DRC runs 236 KLayout rules and finds
+       no violation
+   * - LVS
+     - clean, 360,416 instances, 152,554 nets and 203 ports compared
+   * - IR drop, power
+     - 0.058% on each rail, 176.2 mW at tt
+
+The project's own scripts all passed on run 29: ``make model-check``,
+``make scan-shift``, ``make reset-x`` (2,200 cycles, no unknown control
+output), ``make sram-select`` (8 macros, no chip select in test mode),
+``make correlation``, ``make stage-margins`` and ``make check-final``. The
+stage margins are met, with WNS +0.11 ns at placement, +0.30 ns after the
+clock tree, +0.03 ns at global route and +0.22 ns after routing and the ECO
+passes, each with its stage's added setup uncertainty. The correlation
+passes on the gap between global-route and sign-off WNS (0.193 ns, at most
+0.4 ns) and on unmatched nets (0 of 6,230 long nets). The correlation and
+the final check pass only because their missed rows are listed in
+signoff/pending.
+
+Three rows of signoff/pending stay open:
+
+- The correlation's capacitance target of the specification. On run 29
+  67.3% of the 6,230 nets over 200 um have a global-route capacitance
+  within 10% of extraction, against 90%. A per-layer RC cannot follow the
+  nets that the global route detours or lays on other layers than the
+  router. The worst, ``net29977``, is routed 226 um against 1,097 um at
+  the global-route stage (162.7 fF), and the first ECO pass's global route
+  laid it again at 350 fF, against 53 fF extracted.
+- The plan's clock budgets of 0.25 ns spread and 2.0 ns insertion. On run
+  29 ``clk`` spreads 2.685 ns at ss and 0.937 ns at ff and arrives at most
+  7.985 ns at ss, and ``ring_clk`` spreads 1.868 ns and arrives at most
+  4.975 ns at ss. Setup, hold, clock-pin slew and port-register skew pass
+  at sign-off with the tree as built.
+- The floorplan's starting utilisation. The floorplan check is not part of
+  ``make release``. Run separately on the floorplan and placement databases
+  in run 29's build directory, which run 26 made, it reads 47.4% of the
+  placeable core against 46% within 1 point. The plan's sizing rule reads
+  46.08% on the same floorplan. The difference is taken by the 6 um
+  clearance above each macro row and by the candidate-store row lying one
+  routing-cell step lower, which keeps the strip above it at 15 um or
+  more. At the end of run 29 the cells fill 58.0% of the placeable core.
+
+The sign-off also states what it did not check. DRC and LVS treat the SRAMs
+as black boxes, and DRC does not check density. Equivalence and the RTL
+match compare with ``scan_en`` low only, and 686 of the RTL match's 48,152
+compare points rest on 20,000 random cycles instead of a proof. Power and
+IR drop leave out glitch power and rest on the SRAM power described under
+Power.

@@ -77,8 +77,17 @@ Sign-off
    SIGNOFF PASS becard_vtp: 29 passed; not applicable: lock, frozen, levels, faults, record
 
 The run was made in a second checkout of the repository, where the lock
-check does not apply; ``signoff run --only lock`` in the main checkout
-passes (2 of 2 items).
+check does not apply. After commit 1e89bf4, ``signoff run --release`` was
+run in the main checkout with run 29's build directory (7 jobs, 39
+minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2364 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS becard_vtp: 31 passed; not applicable: frozen, levels, faults
 
 .. list-table:: Run 29 against run 28 (sign-off, ss unless named)
    :header-rows: 1
@@ -154,8 +163,21 @@ The project's scripts
 The correlation and final-check verdicts are PASS only because their
 missed rows are listed in signoff/pending: the capacitance figure (67.3%
 against 90%) and the plan's clock budgets stay open. The worst capacitance
-estimate is ``net29977``: routed 226 um, laid 1,097 um by the global route,
-350 fF estimated against 53 fF extracted.
+estimate is ``net29977``: routed 226 um, laid 1,097 um by the global-route
+stage (162.7 fF), then laid again by the first ECO pass's global route at
+350 fF, against 53 fF extracted.
+
+What limits the capacitance figure. A copy of the correlation script with
+one added dump wrote every compared net of run 29 (its estimate, extraction,
+routed and global-route length). The estimate over the extraction is 0.853
+at the 10th percentile, 0.953 at the median and 1.081 at the 90th. With
+every estimate multiplied by one factor, the best share within 10% is 74.2%
+(at about 1.057), so no single correction of the layer RC reaches 90%. The global
+route lays the nets 1.177 times their routed length at the median (1.462 at
+the 90th percentile), and of the 1,673 nets whose global-route length is
+within 10% of the routed one, only 64.7% have their capacitance within
+10%. The spread therefore comes both from detours and from the layers and
+neighbours that the router gives a net, which a per-layer RC does not see.
 
 Unmatched nets. Run 28 left 91 long nets without an estimate, each with a
 zero in an ECO pass's global-route file. A probe on run 26's routed
@@ -217,7 +239,6 @@ passes here.
 Not done
 --------
 
-- ``signoff run --release`` on the committed tree.
 - Run 30's ECO passes and later stages, and its sign-off.
 - The correlation's capacitance target, the plan's clock budgets and the
   floorplan's starting utilisation stay open (signoff/pending).

@@ -6,7 +6,7 @@
 
 ## State of the block
 
-`signoff run` ends **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable), and every project script passes, the correlation and the final check only because their missed rows are listed as open. One target of the specification is still missed: requirement 4's capacitance correlation (67.3% of long nets within 10% of extraction, against 90%). Its views (views/), runs/signoff.csv and the figures below come from run 29 (runs/29-third-eco-pass.rst): `make release` with 7 threads, on the flow of commit 5f084cc with the project files of commit 11c41f7. Make reused run 28's build directory, so the stages up to the second ECO pass are run 26's and run 28's; a build of the same flow from an empty build directory (run 30) repeats every stage up to detailed routing byte for byte, and its ECO passes had not finished when the figures were taken. The run was made in a second checkout, where the lock check does not apply; in this checkout `signoff run --only lock` passes. A whole `signoff run --release` has not been run. Still open, in signoff/pending: that correlation figure, the plan's clock budgets and the floorplan's starting utilisation.
+`signoff run` ends **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable), and every project script passes, the correlation and the final check only because their missed rows are listed as open. One target of the specification is still missed: requirement 4's capacitance correlation (67.3% of long nets within 10% of extraction, against 90%). Its views (views/), runs/signoff.csv and the figures below come from run 29 (runs/29-third-eco-pass.rst): `make release` with 7 threads, on the flow of commit 5f084cc with the project files of commit 11c41f7. Make reused run 28's build directory, so the stages up to the second ECO pass are run 26's and run 28's; a build of the same flow from an empty build directory (run 30) repeats every stage up to detailed routing byte for byte, and its ECO passes had not finished when the figures were taken. The run was made in a second checkout, where the lock check does not apply. `signoff run --release`, run afterwards in this checkout on commit 1e89bf4 with run 29's build directory, also ended SIGNOFF PASS (31 checks passed, lock and record among them). Still open, in signoff/pending: that correlation figure, the plan's clock budgets and the floorplan's starting utilisation.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@
 ## What is open
 
 Each item is in signoff/pending with its run 29 figure.
-- Correlation: a per-layer RC cannot follow the nets that the global route detours or lays on other layers than the router: 67.3% of long nets within 10% of extraction against 90%. The worst, `net29977`, is routed 226 um and laid 1,097 um by the global route (350 fF estimated against 53 fF extracted).
+- Correlation: a per-layer RC cannot follow the nets that the global route detours or lays on other layers than the router: 67.3% of long nets within 10% of extraction against 90%. The worst, `net29977`, is routed 226 um, against 1,097 um at the global-route stage (162.7 fF); the first ECO pass's global route laid it again at 350 fF, against 53 fF extracted.
 - Starting utilisation: the 6 um clearance above the macro rows and the candidate-store row one routing-cell step lower take placeable area, and the floorplan check reads 47.4% against 46% within 1 point. A 4 um clearance read 47.0% in a floorplan probe that was not routed.
 - The plan's clock budgets (0.25 ns spread, 2.0 ns insertion at ss) look unreachable on this die and were not re-derived; setup, hold, clock-pin slew and port skew pass at sign-off with the tree as built.
 - The sign-off IR drop is fed over all met5 pin shapes; the RTL match proves 47,466 of 48,152 compare points, and the others rely on 20,000 random cycles; equivalence and RTL match compare with `scan_en` low only.
