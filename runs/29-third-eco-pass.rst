@@ -227,18 +227,19 @@ route took 44 minutes and detailed routing 108. Its files against run 26's
    * - 5_2_route_slow.spef
      - differs only in its ``*DATE`` line
      -
+   * - 5_3_eco.odb (first ECO pass)
+     - 5832c8662241546b...
+     - the same (run 28's)
 
-Every stage up to detailed routing therefore repeats byte for byte at 7
+Every stage up to the first ECO pass therefore repeats byte for byte at 7
 threads from a clean checkout, and run 29's figures rest on the same
-databases that a clean build gives up to that point. The ECO passes of
-run 30 had not finished when this record was written; a stage whose input
-and script are byte for byte the same is expected to repeat, as the third
-pass above did against its probe, but that is not shown for run 30's ECO
-passes here.
+databases that a clean build gives up to that point. Run 30's first pass
+took 79 minutes (06:17 to 07:36). Its later stages had not finished when
+this record was written.
 
 Not done
 --------
 
-- Run 30's ECO passes and later stages, and its sign-off.
+- Run 30's second and third ECO passes, its later stages and its sign-off.
 - The correlation's capacitance target, the plan's clock budgets and the
   floorplan's starting utilisation stay open (signoff/pending).

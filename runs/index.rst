@@ -342,8 +342,8 @@ for release 1.0.
      - 1.27
      - 29-third-eco-pass.rst
    * - 30
-     - first ECO pass (running; clean build directory, repeats run 26 up to detailed routing byte for byte)
-     - +0.28 (route)
+     - second ECO pass (running; clean build directory, repeats runs 26 and 28 byte for byte up to the first ECO pass)
+     - +0.13 (first ECO pass)
      - 0
      - not read
      - 0
