@@ -35,14 +35,14 @@
 
 ## What is open
 
-Each item is in signoff/pending with its run 29 figure.
+The first three items are in signoff/pending with their run 29 figures. The last two are weaknesses that no check lists.
 - Correlation: a per-layer RC cannot follow the nets that the global route detours or lays on other layers than the router: 67.3% of long nets within 10% of extraction against 90%. The worst, `net29977`, is routed 226 um, against 1,097 um at the global-route stage (162.7 fF); the first ECO pass's global route laid it again at 350 fF, against 53 fF extracted.
 - Starting utilisation: the 6 um clearance above the macro rows and the candidate-store row one routing-cell step lower take placeable area, and the floorplan check reads 47.4% against 46% within 1 point. A 4 um clearance read 47.0% in a floorplan probe that was not routed.
 - The plan's clock budgets (0.25 ns spread, 2.0 ns insertion at ss) look unreachable on this die and were not re-derived; setup, hold, clock-pin slew and port skew pass at sign-off with the tree as built.
 - The sign-off IR drop is fed over all met5 pin shapes; the RTL match proves 47,466 of 48,152 compare points, and the others rely on 20,000 random cycles; equivalence and RTL match compare with `scan_en` low only.
 - The ECO stage's last pass is judged only by sign-off: a fourth pass is not run, and nothing but the sign-off run checks that the third pass's own changes leave no miss.
 
-Closed: the specification (doc/interface.rst, doc/plan.rst) and its review tables (doc/design_review.rst); the reference model and the testbench; the RTL of every unit at full size with `LANES` = 4 (frozen at commit 280a0f7, with two later changes: the clock gates behind `vtp_clock_gate`, and the kinematics operands registered a cycle ahead, each with its reason in doc/plan.rst); the flow from synthesis to GDS and the hand-off views; the integration notes, the correlation record and the flow reference; the proofs that the sign-off's one surviving mutant (`u_kinematics.busy` never reset) and `u_record.grow_item` never reset change no output, on the gated RTL (`make mutant-proof`: MUTANT_PROOF PASS, six tasks in about eight minutes, doc/verification.rst). The design has one level, so flat timing across a hierarchy does not apply. runs/release-checklist.rst goes through the deliverables and exit criteria.
+Closed: the specification (doc/interface.rst, doc/plan.rst) and its review tables (doc/design_review.rst); the reference model and the testbench; the RTL of every unit at full size with `LANES` = 4 (frozen at commit 280a0f7, with two later changes: the clock gates behind `vtp_clock_gate`, and the kinematics operands registered a cycle ahead, each with its reason in doc/plan.rst); the flow from synthesis to GDS and the hand-off views; the integration notes, the correlation record and the flow reference; the proofs that the sign-off's one surviving mutant (`u_kinematics.busy` never reset) and `u_record.grow_item` never reset change no output, on the gated RTL (`make mutant-proof`: MUTANT_PROOF PASS, six tasks in about eight minutes, doc/verification.rst). The design has one level, so flat timing across a hierarchy does not apply. runs/release-checklist.rst goes through the deliverables and exit criteria of release 1.0, which was made from run 17.
 
 ## Building and testing
 
