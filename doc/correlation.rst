@@ -16,7 +16,7 @@ Run 29 took run 28's build directory through a third ECO pass and every
 stage after it. Its placement, clock tree, global route and detailed route
 are therefore those of run 26, and its first two ECO passes are those of
 run 28. Run 30, built from an empty build directory, repeated every stage
-up to the first ECO pass byte for byte (runs/29-third-eco-pass.rst). The
+up to the second ECO pass byte for byte (runs/29-third-eco-pass.rst). The
 third pass added, moved or resized 30 cells. The ``stubs`` stage found no
 strap end to cut back and routed no net again. The ``sync`` stage hung the
 second stages of ``u_ring.u_capture_sync`` and ``u_status.u_request_sync``

@@ -230,16 +230,21 @@ route took 44 minutes and detailed routing 108. Its files against run 26's
    * - 5_3_eco.odb (first ECO pass)
      - 5832c8662241546b...
      - the same (run 28's)
+   * - 5_4_eco.odb (second ECO pass)
+     - fe490cd57b77b133...
+     - the same (run 28's)
 
-Every stage up to the first ECO pass therefore repeats byte for byte at 7
-threads from a clean checkout, and run 29's figures rest on the same
-databases that a clean build gives up to that point. Run 30's first pass
-took 79 minutes (06:17 to 07:36). Its later stages had not finished when
-this record was written.
+Every stage up to the second ECO pass therefore repeats byte for byte at 7
+threads from a clean checkout. The third pass, run twice on that same
+database (the probe of run 28 and run 29), gave the same database both
+times, so run 29's final database is, stage by stage, what a clean build of
+this flow gives; run 30's own third pass and later stages had not finished
+when this record was written, and its sign-off was not run. Run 30's first
+pass took 79 minutes (06:17 to 07:36) and its second 61 (to 08:37).
 
 Not done
 --------
 
-- Run 30's second and third ECO passes, its later stages and its sign-off.
+- Run 30's third ECO pass, its later stages and its sign-off.
 - The correlation's capacitance target, the plan's clock budgets and the
   floorplan's starting utilisation stay open (signoff/pending).

@@ -342,8 +342,8 @@ for release 1.0.
      - 1.27
      - 29-third-eco-pass.rst
    * - 30
-     - second ECO pass (running; clean build directory, repeats runs 26 and 28 byte for byte up to the first ECO pass)
-     - +0.13 (first ECO pass)
+     - third ECO pass (not finished; clean build directory, repeats runs 26 and 28 byte for byte up to the second ECO pass)
+     - +0.21 (second ECO pass)
      - 0
      - not read
      - 0

@@ -6,7 +6,7 @@
 
 ## State of the block
 
-`signoff run` ends **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable), and every project script passes, the correlation and the final check only because their missed rows are listed as open. One target of the specification is still missed: requirement 4's capacitance correlation (67.3% of long nets within 10% of extraction, against 90%). Its views (views/), runs/signoff.csv and the figures below come from run 29 (runs/29-third-eco-pass.rst): `make release` with 7 threads, on the flow of commit 5f084cc with the project files of commit 11c41f7. Make reused run 28's build directory, so the stages up to the second ECO pass are run 26's and run 28's; a build of the same flow from an empty build directory (run 30) repeats every stage up to the first ECO pass byte for byte, and its later passes had not finished when the figures were taken. The run was made in a second checkout, where the lock check does not apply. `signoff run --release`, run afterwards in this checkout on commit 1e89bf4 with run 29's build directory, also ended SIGNOFF PASS (31 checks passed, lock and record among them). Still open, in signoff/pending: that correlation figure, the plan's clock budgets and the floorplan's starting utilisation.
+`signoff run` ends **SIGNOFF PASS** (29 checks passed; lock, frozen, levels, faults and record not applicable), and every project script passes, the correlation and the final check only because their missed rows are listed as open. One target of the specification is still missed: requirement 4's capacitance correlation (67.3% of long nets within 10% of extraction, against 90%). Its views (views/), runs/signoff.csv and the figures below come from run 29 (runs/29-third-eco-pass.rst): `make release` with 7 threads, on the flow of commit 5f084cc with the project files of commit 11c41f7. Make reused run 28's build directory, so the stages up to the second ECO pass are run 26's and run 28's; a build of the same flow from an empty build directory (run 30) repeats every stage up to the second ECO pass byte for byte, and the third pass gave the same database in both of its runs; run 30's own third pass and sign-off had not finished when the figures were taken. The run was made in a second checkout, where the lock check does not apply. `signoff run --release`, run afterwards in this checkout on commit 1e89bf4 with run 29's build directory, also ended SIGNOFF PASS (31 checks passed, lock and record among them). Still open, in signoff/pending: that correlation figure, the plan's clock budgets and the floorplan's starting utilisation.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ The test command is `make ci`. It builds the kit set-up, then runs the model's s
 | `make cases` | regenerates tests/cases/ from the reference model |
 | `make picture`, `make final-picture` | layout pictures of the placed and the final design |
 
-The flow's thread count is `THREADS` (8 by default). At 4 threads synthesis, the floorplan and placement repeat byte for byte (runs/12-repeatable-builds.rst); at 7 threads every stage up to the first ECO pass does, from an empty build directory (run 30 against runs 26 and 28, runs/29-third-eco-pass.rst), and the third ECO pass repeated its probe's database. Run 30, at 7 threads, took 44 minutes from synthesis to global route and about 110 for detailed routing; in run 29 the third ECO pass took 68 minutes and its `make release` sign-off run 43. In run 19, with 12 threads, synthesis to global route took 40 minutes, detailed routing 65, the two ECO passes 28 and 23, fill, GDS and views 15, and the sign-off run of `make release` 45 (`drc` is its longest check).
+The flow's thread count is `THREADS` (8 by default). At 4 threads synthesis, the floorplan and placement repeat byte for byte (runs/12-repeatable-builds.rst); at 7 threads every stage up to the second ECO pass does, from an empty build directory (run 30 against runs 26 and 28, runs/29-third-eco-pass.rst), and the third ECO pass repeated its probe's database. Run 30, at 7 threads, took 44 minutes from synthesis to global route and about 110 for detailed routing; in run 29 the third ECO pass took 68 minutes and its `make release` sign-off run 43. In run 19, with 12 threads, synthesis to global route took 40 minutes, detailed routing 65, the two ECO passes 28 and 23, fill, GDS and views 15, and the sign-off run of `make release` 45 (`drc` is its longest check).
 
 Tools: the installed `signoff` command is the project's sign-off and is required; OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, Python 3, KLayout, SymbiYosys with Yices (for `make mutant-proof`), and the sky130A kit in `$PDK_ROOT`. Nothing else is fetched.
 
